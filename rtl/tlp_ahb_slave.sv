@@ -1,0 +1,155 @@
+// AHB-Lite register slave
+
+module tlp_ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,
+
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  // CTRL takes only the low five bits of a write.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] hwdata,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+
+  output logic [4:0]  ctrl,
+
+  output logic        read_req,
+  output logic [6:0]  read_addr,
+  input  logic        read_ack,
+  input  logic [31:0] read_data,
+  input  logic        core_reset
+);
+
+  localparam logic [4:0] CTRL_DEFAULT = 5'b00111;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ    = 2'b11;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_WAIT,
+    STATE_ERROR_FIRST,
+    STATE_ERROR_SECOND
+  } state_t;
+
+  state_t     state;
+  logic       ack_seen;
+  logic       core_in_reset;
+  logic       write_pending;
+  logic       can_start;
+  logic       access;
+  logic       is_ctrl;
+  logic       is_status;
+  logic       is_error;
+  logic       is_counter;
+  logic       is_core;
+  logic       bad_access;
+
+  // Synchronize acknowledge and core reset
+  tlp_sync u_ack_sync (
+    .clk (hclk),
+    .d   (read_ack),
+    .q   (ack_seen)
+  );
+
+  tlp_sync u_reset_sync (
+    .clk (hclk),
+    .d   (core_reset),
+    .q   (core_in_reset)
+  );
+
+  // Decode the address phase
+  assign access     = hsel && hready && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ);
+  assign is_ctrl    = haddr[11:2] == 10'h000;
+  assign is_status  = haddr[11:2] == 10'h001;
+  assign is_error   = haddr[11:2] == 10'h002;
+  assign is_counter = haddr[11:8] == 4'h1 && haddr[7:2] <= 6'd40;
+  assign is_core    = is_status || is_error || is_counter;
+  assign bad_access = hsize != 3'b010
+                   || haddr[1:0] != 2'b00
+                   || !(is_ctrl || is_core)
+                   || (hwrite && !is_ctrl)
+                   || (is_core && core_in_reset);
+
+  // Gate the request start
+  // A request never starts while the synchronized acknowledge is high. After hresetn the
+  // core drops an old acknowledge within four clk_core cycles, well inside the two hclk
+  // cycles of reset, so no stale acknowledge can arrive behind a new request.
+  assign can_start = !read_req && !ack_seen;
+
+  // Sequence transfers
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      state         <= STATE_IDLE;
+      hreadyout     <= 1'b1;
+      hresp         <= 1'b0;
+      hrdata        <= '0;
+      write_pending <= 1'b0;
+      read_req      <= 1'b0;
+      read_addr     <= '0;
+    end else begin
+      write_pending <= 1'b0;
+
+      case (state)
+        STATE_WAIT: begin
+          if (core_in_reset) begin
+            state       <= STATE_ERROR_FIRST;
+            hresp       <= 1'b1;
+            read_req    <= 1'b0;
+          end else if (read_req && ack_seen) begin
+            state     <= STATE_IDLE;
+            hreadyout <= 1'b1;
+            hrdata    <= read_data;
+            read_req  <= 1'b0;
+          end else if (can_start) begin
+            read_req <= 1'b1;
+          end
+        end
+
+        STATE_ERROR_FIRST: begin
+          state     <= STATE_ERROR_SECOND;
+          hreadyout <= 1'b1;
+        end
+
+        default: begin
+          state     <= STATE_IDLE;
+          hreadyout <= 1'b1;
+          hresp     <= 1'b0;
+
+          if (access) begin
+            if (bad_access) begin
+              state     <= STATE_ERROR_FIRST;
+              hreadyout <= 1'b0;
+              hresp     <= 1'b1;
+            end else if (is_ctrl && hwrite) begin
+              write_pending <= 1'b1;
+            end else if (is_ctrl) begin
+              hrdata <= {27'd0, write_pending ? hwdata[4:0] : ctrl};
+            end else begin
+              state     <= STATE_WAIT;
+              hreadyout <= 1'b0;
+              read_addr <= haddr[8:2];
+              read_req  <= can_start;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Write CTRL in data phase
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      ctrl <= CTRL_DEFAULT;
+    end else if (write_pending) begin
+      ctrl <= hwdata[4:0];
+    end
+  end
+
+endmodule

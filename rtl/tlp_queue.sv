@@ -1,0 +1,421 @@
+// Header queue
+
+module tlp_queue #(
+  parameter int HEAD_DEPTH = 2
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic [1:0]  wr_valid,
+  input  logic [63:0] wr_entry0,
+  input  logic [63:0] wr_entry1,
+
+  input  logic [1:0]  pop,
+
+  output logic [1:0]  head_valid,
+  output logic [63:0] head_entry0,
+  output logic [63:0] head_entry1,
+
+  output logic        not_empty,
+  output logic [1:0]  enq_count
+);
+
+  localparam int STAGE_DEPTH = 8 - HEAD_DEPTH;
+  localparam int SEQUENCE_DEPTH = HEAD_DEPTH + 2;
+  localparam logic [3:0] FLOP_ENTRIES = 4'd8;
+  localparam logic [2:0] STAGE_LAST = 3'(STAGE_DEPTH - 1);
+
+  // Window registers, entry 0 oldest
+  logic [HEAD_DEPTH-1:0]        window_valid;
+  logic [HEAD_DEPTH-1:0][63:0]  window_entry;
+  logic [1:0]                   window_count;
+
+  // Staging ring
+  logic [STAGE_DEPTH-1:0][63:0] stage_entry;
+  logic [STAGE_DEPTH-1:0]       stage_clock;
+  logic [STAGE_DEPTH-1:0]       stage_load;
+  logic [STAGE_DEPTH-1:0][63:0] stage_data;
+  logic [2:0]                   stage_read;
+  logic [2:0]                   stage_write;
+  logic [2:0]                   stage_count;
+  logic [1:0][63:0]             stage_head;
+
+  // Bank pointers
+  logic [6:0]                   bank_write_pointer;
+  logic [6:0]                   bank_read_pointer;
+  logic [7:0]                   bank_count;
+
+  // Read pipeline and write delay
+  logic [1:0]                   fetch_count;
+  logic                         fetch_first;
+  logic [1:0]                   return_count;
+  logic                         return_first;
+  logic [1:0]                   delay_count;
+  logic                         delay_first;
+
+  // Macro input registers
+  logic [1:0]                   bank_ren;
+  logic [1:0][5:0]              bank_raddr;
+  logic [1:0][63:0]             bank_rdata;
+  logic [1:0]                   bank_wen;
+  logic [1:0][5:0]              bank_waddr;
+  logic [1:0][63:0]             bank_wdata;
+
+  // Occupancy and write routing
+  logic [1:0]                   write_count;
+  logic [3:0]                   occupancy;
+  logic [3:0]                   room;
+  logic                         write_fits;
+  logic                         write_direct;
+  logic                         write_delay;
+  logic [1:0]                   bank_write_count;
+  logic                         wdata_load;
+  logic [1:0]                   fetch;
+  logic [8:0]                   held_count;
+
+  // Arrivals in sequence order
+  logic [63:0]                  return_older;
+  logic [63:0]                  return_younger;
+  logic [63:0]                  late_older;
+  logic [63:0]                  late_younger;
+  logic [1:0]                   late_count;
+  logic [2:0]                   arrival_count;
+  logic [3:0][63:0]             arrival_entry;
+
+  // Window candidates
+  logic [SEQUENCE_DEPTH-1:0][63:0] sequence_entry;
+  logic [3:0]                   sequence_count;
+  logic [2:0]                   window_fill;
+  logic [2:0]                   ring_in;
+  logic [3:0]                   ring_total;
+  logic [2:0][HEAD_DEPTH-1:0][63:0] window_entry_option;
+  logic [2:0][HEAD_DEPTH-1:0]   window_valid_option;
+  logic [2:0][2:0]              stage_read_option;
+  logic [2:0][2:0]              stage_count_option;
+  logic [HEAD_DEPTH-1:0][63:0]  window_entry_next;
+  logic [HEAD_DEPTH-1:0]        window_valid_next;
+  logic [2:0]                   stage_read_next;
+  logic [2:0]                   stage_count_next;
+  logic                         pop_none;
+  logic                         pop_one;
+  logic                         pop_two;
+
+  // Advance a ring index
+  function automatic logic [2:0] ring_add(input logic [2:0] base, input logic [2:0] step);
+    logic [3:0] sum;
+    sum = {1'b0, base} + {1'b0, step};
+    if (sum > {1'b0, STAGE_LAST}) begin
+      sum = sum - 4'(STAGE_DEPTH);
+    end
+    return sum[2:0];
+  endfunction
+
+  // Measure distance between ring indices
+  function automatic logic [2:0] ring_distance(input logic [2:0] from, input logic [2:0] to);
+    logic [3:0] difference;
+    difference = {1'b0, to} - {1'b0, from};
+    if (to < from) begin
+      difference = difference + 4'(STAGE_DEPTH);
+    end
+    return difference[2:0];
+  endfunction
+
+  // Count window entries
+  always_comb begin
+    window_count = 2'd0;
+    for (int i = 0; i < HEAD_DEPTH; i++) begin
+      window_count = window_count + {1'b0, window_valid[i]};
+    end
+  end
+
+  // Count flop part and read pipeline
+  assign write_count = {1'b0, wr_valid[0]} + {1'b0, wr_valid[1]};
+  assign occupancy = {2'b00, window_count} + {1'b0, stage_count} + {2'b00, fetch_count} + {2'b00, return_count} + {2'b00, delay_count};
+  assign room = FLOP_ENTRIES - occupancy;
+  assign held_count = {1'b0, bank_count} + {5'd0, occupancy};
+
+  // Route writes
+  // A write goes to the flops only while the banks are empty. While a read is in flight it waits
+  // one cycle in the write data registers, so that it lands behind the read and no bank round trip
+  // can leave the window empty.
+  assign write_fits = {2'b00, write_count} <= room;
+  assign write_direct = bank_count == 8'd0 && fetch_count == 2'd0 && delay_count == 2'd0 && write_fits;
+  assign write_delay = bank_count == 8'd0 && (fetch_count != 2'd0 || delay_count != 2'd0) && write_fits;
+  assign bank_write_count = (write_direct || write_delay) ? 2'd0 : write_count;
+  assign wdata_load = write_count != 2'd0 && !write_direct;
+
+  // Decide fetch from registered occupancy
+  always_comb begin
+    fetch = 2'd0;
+    if (bank_count != 8'd0 && room != 4'd0) begin
+      fetch = 2'd1;
+    end
+    if (bank_count > 8'd1 && room > 4'd1) begin
+      fetch = 2'd2;
+    end
+  end
+
+  // Register bank write inputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_wen <= 2'b00;
+    end else begin
+      bank_wen[0] <= bank_write_count == 2'd2 || (bank_write_count == 2'd1 && !bank_write_pointer[0]);
+      bank_wen[1] <= bank_write_count == 2'd2 || (bank_write_count == 2'd1 && bank_write_pointer[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_write_count != 2'd0) begin
+      bank_waddr[0] <= bank_write_pointer[6:1] + {5'd0, bank_write_pointer[0]};
+      bank_waddr[1] <= bank_write_pointer[6:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wdata_load) begin
+      bank_wdata[0] <= bank_write_pointer[0] ? wr_entry1 : wr_entry0;
+      bank_wdata[1] <= bank_write_pointer[0] ? wr_entry0 : wr_entry1;
+    end
+  end
+
+  // Register bank read inputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ren <= 2'b00;
+    end else begin
+      bank_ren[0] <= fetch == 2'd2 || (fetch == 2'd1 && !bank_read_pointer[0]);
+      bank_ren[1] <= fetch == 2'd2 || (fetch == 2'd1 && bank_read_pointer[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch != 2'd0) begin
+      bank_raddr[0] <= bank_read_pointer[6:1] + {5'd0, bank_read_pointer[0]};
+      bank_raddr[1] <= bank_read_pointer[6:1];
+    end
+  end
+
+  // Track pointers, reads in flight and delayed writes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_write_pointer <= 7'd0;
+      bank_read_pointer <= 7'd0;
+      bank_count <= 8'd0;
+      fetch_count <= 2'd0;
+      fetch_first <= 1'b0;
+      return_count <= 2'd0;
+      return_first <= 1'b0;
+      delay_count <= 2'd0;
+      delay_first <= 1'b0;
+    end else begin
+      bank_write_pointer <= bank_write_pointer + {5'd0, bank_write_count};
+      bank_read_pointer <= bank_read_pointer + {5'd0, fetch};
+      bank_count <= bank_count + {6'd0, bank_write_count} - {6'd0, fetch};
+      fetch_count <= fetch;
+      fetch_first <= bank_read_pointer[0];
+      return_count <= fetch_count;
+      return_first <= fetch_first;
+      delay_count <= write_delay ? write_count : 2'd0;
+      delay_first <= bank_write_pointer[0];
+    end
+  end
+
+  // Instantiate even and odd banks
+  for (genvar b = 0; b < 2; b++) begin : bank
+    tlp_sram_64x64 u_sram (
+      .clk   (clk),
+      .ren   (bank_ren[b]),
+      .raddr (bank_raddr[b]),
+      .rdata (bank_rdata[b]),
+      .wen   (bank_wen[b]),
+      .waddr (bank_waddr[b]),
+      .wdata (bank_wdata[b])
+    );
+  end
+
+  // Order arrivals
+  assign return_older = return_first ? bank_rdata[1] : bank_rdata[0];
+  assign return_younger = return_first ? bank_rdata[0] : bank_rdata[1];
+  assign late_older = delay_count != 2'd0 ? bank_wdata[delay_first] : wr_entry0;
+  assign late_younger = delay_count != 2'd0 ? bank_wdata[!delay_first] : wr_entry1;
+  assign late_count = write_direct ? write_count : delay_count;
+  assign arrival_count = {1'b0, return_count} + {1'b0, late_count};
+
+  always_comb begin
+    arrival_entry[0] = late_older;
+    arrival_entry[1] = late_younger;
+    arrival_entry[2] = late_younger;
+    arrival_entry[3] = late_younger;
+    if (return_count == 2'd1) begin
+      arrival_entry[0] = return_older;
+      arrival_entry[1] = late_older;
+    end
+    if (return_count == 2'd2) begin
+      arrival_entry[0] = return_older;
+      arrival_entry[1] = return_younger;
+      arrival_entry[2] = late_older;
+    end
+  end
+
+  // Read staging heads
+  always_comb begin
+    logic [2:0] second;
+    second = ring_add(stage_read, 3'd1);
+    stage_head = '0;
+    for (int s = 0; s < STAGE_DEPTH; s++) begin
+      stage_head[0] = stage_head[0] | ({64{stage_read == 3'(s)}} & stage_entry[s]);
+      stage_head[1] = stage_head[1] | ({64{second == 3'(s)}} & stage_entry[s]);
+    end
+  end
+
+  // Prepare sequence candidates
+  // Staging holds entries only while the window is full, so the window, the two staging heads
+  // and the arrivals give the first HEAD_DEPTH + 2 entries of the queue.
+  always_comb begin
+    logic [1:0] arrival_index;
+    for (int j = 0; j < SEQUENCE_DEPTH; j++) begin
+      arrival_index = 2'(4'(j) - {2'b00, window_count} - {1'b0, stage_count});
+      sequence_entry[j] = arrival_entry[arrival_index];
+    end
+    for (int j = HEAD_DEPTH; j < SEQUENCE_DEPTH; j++) begin
+      if (4'(j - HEAD_DEPTH) < {1'b0, stage_count}) begin
+        sequence_entry[j] = stage_head[j - HEAD_DEPTH];
+      end
+    end
+    for (int j = 0; j < HEAD_DEPTH; j++) begin
+      if (window_valid[j]) begin
+        sequence_entry[j] = window_entry[j];
+      end
+    end
+  end
+
+  assign sequence_count = {2'b00, window_count} + {1'b0, stage_count} + {1'b0, arrival_count};
+
+  // Split arrivals between window and staging
+  always_comb begin
+    window_fill = 3'd0;
+    if (stage_count == 3'd0) begin
+      window_fill = 3'(HEAD_DEPTH) - {1'b0, window_count};
+      if (arrival_count < window_fill) begin
+        window_fill = arrival_count;
+      end
+    end
+  end
+
+  assign ring_in = arrival_count - window_fill;
+  assign ring_total = {1'b0, stage_count} + {1'b0, ring_in};
+
+  // Write arrivals into staging
+  // Every arrival that the window cannot take without a pop is written here. A pop then takes it
+  // from the arrival itself and steps the read index past its slot, so the write never waits for
+  // the pop count.
+  always_comb begin
+    logic [2:0] offset;
+    logic [1:0] index;
+    for (int s = 0; s < STAGE_DEPTH; s++) begin
+      offset = ring_distance(stage_write, 3'(s));
+      index = 2'(window_fill + offset);
+      stage_load[s] = offset < ring_in;
+      stage_data[s] = arrival_entry[index];
+    end
+  end
+
+  for (genvar s = 0; s < STAGE_DEPTH; s++) begin : stage_slot
+    tlp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load[s]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clock[s])
+    );
+
+    logic [63:0] slot_entry;
+
+    always_ff @(posedge stage_clock[s]) begin
+      slot_entry <= stage_data[s];
+    end
+
+    assign stage_entry[s] = slot_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_write <= 3'd0;
+    end else begin
+      stage_write <= ring_add(stage_write, ring_in);
+    end
+  end
+
+  // Prepare one next state per pop count
+  always_comb begin
+    logic [3:0] moved;
+    for (int p = 0; p < 3; p++) begin
+      for (int i = 0; i < HEAD_DEPTH; i++) begin
+        window_entry_option[p][i] = sequence_entry[i + p];
+        window_valid_option[p][i] = 4'(i + p) < sequence_count;
+      end
+      moved = 4'(p);
+      if (ring_total < moved) begin
+        moved = ring_total;
+      end
+      stage_read_option[p] = ring_add(stage_read, moved[2:0]);
+      stage_count_option[p] = 3'(ring_total - moved);
+    end
+  end
+
+  // Select by the late pop count
+  // The pop count arrives at the end of the arbitration loop, so it only drives this last AND-OR level.
+  assign pop_none = pop == 2'd0;
+  assign pop_one = pop == 2'd1;
+  assign pop_two = pop == 2'd2;
+
+  always_comb begin
+    for (int i = 0; i < HEAD_DEPTH; i++) begin
+      window_entry_next[i] = ({64{pop_none}} & window_entry_option[0][i]) | ({64{pop_one}} & window_entry_option[1][i]) | ({64{pop_two}} & window_entry_option[2][i]);
+    end
+    window_valid_next = ({HEAD_DEPTH{pop_none}} & window_valid_option[0]) | ({HEAD_DEPTH{pop_one}} & window_valid_option[1]) | ({HEAD_DEPTH{pop_two}} & window_valid_option[2]);
+    stage_read_next = ({3{pop_none}} & stage_read_option[0]) | ({3{pop_one}} & stage_read_option[1]) | ({3{pop_two}} & stage_read_option[2]);
+    stage_count_next = ({3{pop_none}} & stage_count_option[0]) | ({3{pop_one}} & stage_count_option[1]) | ({3{pop_two}} & stage_count_option[2]);
+  end
+
+  always_ff @(posedge clk) begin
+    window_entry <= window_entry_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_valid <= '0;
+      stage_read <= 3'd0;
+      stage_count <= 3'd0;
+    end else begin
+      window_valid <= window_valid_next;
+      stage_read <= stage_read_next;
+      stage_count <= stage_count_next;
+    end
+  end
+
+  // Count enqueued entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enq_count <= 2'd0;
+    end else begin
+      enq_count <= write_count;
+    end
+  end
+
+  // Drive heads
+  assign head_valid = window_valid[1:0];
+  assign head_entry0 = window_entry[0];
+  assign head_entry1 = window_entry[1];
+  assign not_empty = held_count != 9'd0;
+
+  // Check queue invariants
+  window_head_valid: assert property (@(posedge clk) disable iff (rst) held_count == 9'd0 || window_valid[0]);
+  pop_within_window: assert property (@(posedge clk) disable iff (rst) pop <= window_count && pop != 2'd3);
+  write_lanes_ordered: assert property (@(posedge clk) disable iff (rst) !wr_valid[1] || wr_valid[0]);
+  staging_behind_window: assert property (@(posedge clk) disable iff (rst) stage_count == 3'd0 || window_valid[HEAD_DEPTH-1]);
+  capacity_kept: assert property (@(posedge clk) disable iff (rst) held_count + {7'd0, write_count} <= 9'd128);
+  flops_kept: assert property (@(posedge clk) disable iff (rst) occupancy <= FLOP_ENTRIES);
+
+endmodule
