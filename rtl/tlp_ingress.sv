@@ -78,7 +78,8 @@ module tlp_ingress (
       port_valid <= 2'b00;
     end else begin
       ing_ready <= 1'b1;
-      port_valid <= ing_valid & {2{ing_ready}};
+      port_valid[0] <= ing_valid[0] && ing_ready;
+      port_valid[1] <= ing_valid[1] && ing_valid[0] && ing_ready;
     end
   end
 
