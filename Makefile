@@ -1,0 +1,68 @@
+# tlp_order build
+
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include tools/dft.mk
+
+CONFIG = signoff/tlp_order.toml
+FINAL_DEF = $(FLOW_WORK)/tlp_order_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+LAYOUT_SCRIPT = openroad -python -exit
+
+.PHONY: all ci check-design check-early check-floorplan check-cases check-layout model signoff clean
+
+all: place
+
+# Sources, bench, mutants and coverage
+check-design:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+# Constraints and taps on the placed design
+check-early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# Floorplan and scan settings of the placed design
+check-floorplan: $(PLACED_DEF)
+	$(LAYOUT_SCRIPT) scripts/check_floorplan.py --stage global --def $(PLACED_DEF) --config flow/config.mk \
+		--signoff $(CONFIG)
+
+# Own checks seen to fail on their bad inputs
+check-cases: platform
+	$(PYTHON) tests/expect_failures.py
+
+# Continuous integration, the README's test command
+ci: check-cases check-design place equivalence check-early check-floorplan
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(DFT_DIR)/scan_netlist.v
+	$(MAKE) --no-print-directory reset-sim
+
+$(DFT_DIR)/scan_netlist.v: $(PLACED_DEF)
+	mkdir -p $(dir $@)
+	$(LAYOUT_SCRIPT) scripts/write_netlist.py --def $(PLACED_DEF) --config flow/config.mk --out $@
+
+scan-sim: $(DFT_DIR)/scan_netlist.v
+
+# Protocol models, outside CI
+model:
+	$(MAKE) --no-print-directory -f model/model.mk
+
+# Own checks on the routed layout
+check-layout: $(FINAL_DEF)
+	$(LAYOUT_SCRIPT) scripts/check_floorplan.py --stage detailed --def $(FINAL_DEF) --config flow/config.mk \
+		--signoff $(CONFIG)
+	$(LAYOUT_SCRIPT) scripts/m7_strap_share.py --def $(FINAL_DEF) --config flow/config.mk
+	$(LAYOUT_SCRIPT) scripts/slvt_share.py --def $(FINAL_DEF) --config flow/config.mk
+	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(FINAL_GDS) --layer-map $(PLATFORM_COPY)/KLayout/asap7.lyt
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory reset-sim
+
+# Whole sign-off from a clean checkout
+signoff: final check-layout
+	signoff run $(CONFIG) --out $(BUILD)/signoff/tlp_order
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/dft $(BUILD)/platform $(BUILD)/signoff*

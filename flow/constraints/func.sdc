@@ -1,0 +1,72 @@
+# tlp_order functional mode
+
+# Times in ps, loads in fF
+
+# clk_core
+create_clock -name clk_core -period 1250 [get_ports clk_core]
+set_clock_uncertainty -setup 40 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# hclk
+create_clock -name hclk -period 4000 [get_ports hclk]
+set_clock_uncertainty -setup 120 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Hold the scan multiplexers and clock gates in their functional state.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads of the abutted neighbours
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register files have a typical view only, so their own delays carry twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_32x46}]
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set bus_edge [at_mean_arrival hclk]
+
+# West edge, link layer
+set west_inputs [get_ports {ing_valid[*] ing_desc0[*] ing_desc1[*]}]
+set west_outputs [get_ports {ing_ready ing_cr_count[*]}]
+set_input_delay {*}$core_edge -max 500 $west_inputs
+set_input_delay {*}$core_edge -min 0 $west_inputs
+set_output_delay {*}$core_edge -max 500 $west_outputs
+set_output_delay {*}$core_edge -min 0 $west_outputs
+
+# East edge, switch core
+set east_inputs [get_ports {egr_cu_valid egr_cu_pool[*] egr_cu_hdr[*] egr_cu_data[*]}]
+set east_outputs [get_ports {egr_valid[*] egr_lane0[*] egr_lane1[*] egr_cu_ready}]
+set_input_delay {*}$core_edge -max 625 $east_inputs
+set_input_delay {*}$core_edge -min 0 $east_inputs
+set_output_delay {*}$core_edge -max 625 $east_outputs
+set_output_delay {*}$core_edge -min 0 $east_outputs
+
+# North edge, AHB-Lite
+set bus_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay {*}$bus_edge -max 1800 $bus_inputs
+set_input_delay {*}$bus_edge -min 0 $bus_inputs
+set_output_delay {*}$bus_edge -max 1800 $bus_outputs
+set_output_delay {*}$bus_edge -min 0 $bus_outputs
+
+# Scan outputs are read only while shifting, in the shift mode.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Core reset
+# rst_core_n is asynchronous and enters through its synchronizer, so it is bounded by one core period and has no hold check.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# Crossings between clk_core and hclk
+# The clocks are asynchronous and every crossing goes through a synchronizer or a held handshake word, so each is bounded by one core period and has no hold check.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]

@@ -1,0 +1,58 @@
+# Block outline
+
+# Bar the cells of the later steps already here, since the stock floorplan step repairs timing without them.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep the starting utilization at 46% of the core, counting cells, taps and register files.
+set target_utilization 0.46
+set aspect_ratio 1.6
+set row_height 0.27
+set site_width 0.054
+
+# Leave a margin on the common grid of the sites and the M7 tracks, so that the M7 stripes line up with the core.
+set margin_x 1.728
+set margin_y 1.08
+
+# Sum the synthesized cells and the register files
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Estimate the taps, two end caps a row and one tap each 25 um
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+set core_height [expr {$core_width / $aspect_ratio}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set taps [expr {$rows * (2 + int(ceil($core_width / 25.0)))}]
+set total_area [expr {$cell_area + $macro_area + $taps * $tap_area}]
+
+# Size the core, an even number of rows high
+set core_area [expr {$total_area / $target_utilization}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+set rows [expr {2 * int(round($core_width / $aspect_ratio / $row_height / 2.0))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(round($core_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+    [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+puts [format "outline: cells %.1f um2, register files %.1f um2, about %d taps" $cell_area $macro_area $taps]
+puts [format "outline: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization %.1f%%" \
+    $core_width $core_height $rows $die_width $die_height \
+    [expr {100.0 * $total_area / ($core_width * $core_height)}]]

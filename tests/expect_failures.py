@@ -1,0 +1,65 @@
+# Own checks on bad inputs
+
+import os
+import subprocess
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PYTHON_EXE = os.environ.get("PYTHON_EXE", "python3")
+LAYER_MAP = os.path.join(FLOW_HOME, "platforms/asap7/KLayout/asap7.lyt")
+CASES_LOG = "build/dft/cases"
+
+# Each case gives its command, the exit code of a check that ran and failed, and a line that names the fault
+CASES = [
+    ("square outline", ["openroad", "-python", "-exit", "scripts/check_floorplan.py",
+                        "--def", "tests/cases/floorplan_square.def", "--config", "flow/config.mk",
+                        "--signoff", "tests/cases/floorplan_square_power.toml"],
+     1, "FAIL outline: 40.00 x 40.00 um"),
+    ("wide M7 straps", ["openroad", "-python", "-exit", "scripts/m7_strap_share.py",
+                        "--def", "tests/cases/m7_straps_wide.def", "--config", "flow/config.mk"],
+     1, "46.4% against a limit of 25%"),
+    ("shape on M8", [PYTHON_EXE, "scripts/check_gds_layers.py", "--gds", "tests/cases/gds_above_m7.txt",
+                     "--layer-map", LAYER_MAP],
+     1, "FAIL, 1 shapes above M7"),
+    ("half SLVT", ["openroad", "-python", "-exit", "scripts/slvt_share.py",
+                   "--def", "tests/cases/slvt_heavy.def", "--config", "flow/config.mk"],
+     1, "FAIL, SLVT share over the limit"),
+    ("broken chain", ["make", "--no-print-directory", "-f", "tools/dft.mk", "scan-sim",
+                      "SCAN_NETLIST=tests/cases/scan_chain_break.v", "SCAN_ARGS=+max_length=64",
+                      f"SCAN_LOG={CASES_LOG}/scan_chain_break.log"],
+     2, "chain 5 passes no pulse"),
+    ("unknown response", ["make", "--no-print-directory", "-f", "tools/dft.mk", "reset-sim",
+                          "RESET_NETLIST=tests/cases/reset_unknown.sv",
+                          f"RESET_LOG={CASES_LOG}/reset_unknown.log"],
+     2, "RESET FAIL"),
+]
+
+
+def main():
+    os.makedirs(CASES_LOG, exist_ok=True)
+    passed = 0
+    failed = 0
+    for name, command, exit_code, expected in CASES:
+        print(f"case {name}: {' '.join(command)}", flush=True)
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            print(f"case {name}: could not run ({error})", flush=True)
+            failed += 1
+            continue
+        output = result.stdout + result.stderr
+        with open(os.path.join(CASES_LOG, name.replace(" ", "_") + ".out"), "w") as handle:
+            handle.write(output)
+        if result.returncode == exit_code and expected in output:
+            print(f"case {name}: fails as expected (exit {result.returncode}, saw '{expected}')", flush=True)
+            passed += 1
+            continue
+        tail = "\n".join(output.strip().splitlines()[-8:])
+        print(f"case {name}: did not fail as expected (exit {result.returncode}, wanted exit {exit_code} and '{expected}')\n{tail}",
+              flush=True)
+        failed += 1
+    print(f"{passed} passed, {failed} failed", flush=True)
+    sys.exit(0 if failed == 0 else 1)
+
+
+main()
