@@ -1,0 +1,78 @@
+# Tool steps of tlp_order
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+BUILD ?= build
+PLATFORM_COPY = $(BUILD)/platform
+
+# Synthesis
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/tlp_order.v
+RTL_FILE_LIST = $(SYNTH_DIR)/files.txt
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Layout on the stock flow, with the router's own binary
+FLOW_WORK = $(BUILD)/flow
+FLOW_RESULTS = $(CURDIR)/$(FLOW_WORK)/results/asap7/tlp_order/base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	OPENROAD_EXE=/usr/local/bin/laypnr \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# Keep the copied netlist, so that each step does not start from synthesis again
+FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+PLACED_DEF = $(FLOW_WORK)/tlp_order_placed.def
+PICTURE = $(BUILD)/tlp_order_placed.png
+PIN_ORDER = $(BUILD)/handoff/tlp_order_pins.tsv
+
+.PHONY: platform synth floorplan place picture equivalence
+
+platform: $(PLATFORM_COPY)/STACK
+
+$(PLATFORM_COPY)/STACK: scripts/make_stack.py
+	$(PYTHON) scripts/make_stack.py --out $(PLATFORM_COPY)
+
+synth: $(SYNTH_NETLIST)
+
+$(RTL_FILE_LIST): design.json
+	mkdir -p $(SYNTH_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+
+$(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl flow/constraints/func.sdc $(PLATFORM_COPY)/STACK
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(RTL_FILE_LIST) $@ $(SYNTH_DIR)/stages $(PLATFORM_COPY) flow/constraints/func.sdc \
+		> $(SYNTH_DIR)/synth.log 2>&1; status=$$?; grep "^synth:\|FLOW-040\|ERROR" $(SYNTH_DIR)/synth.log; exit $$status
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) flow/constraints/func.sdc $(PLATFORM_COPY)/STACK
+	$(FLOW_MAKE) synth
+
+floorplan: $(FLOW_RESULTS)/1_synth.odb
+	$(FLOW_MAKE) $(FLOW_KEEP) floorplan
+
+place: floorplan
+	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/3_3_place_gp.odb
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) laypnr -exit -no_init flow/write_def.tcl
+	$(PYTHON) scripts/make_stack.py --pins-from $(PLACED_DEF) --pin-order $(PIN_ORDER)
+
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(PICTURE) \
+		openroad -exit -no_init -no_splash flow/picture.tcl
+
+# Equivalence of the placed netlist with the RTL as read
+EQCHECK_DIR = $(FLOW_WORK)/eqcheck
+LIB_DIR = $(abspath $(PLATFORM_COPY))/lib/NLDM
+EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
+comma = ,
+
+# The checker refuses links and inputs in its own folder, so it runs in the real folder with its inputs one below.
+equivalence: $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_NETLIST=$(EQCHECK_DIR)/in/placed.v laypnr -exit -no_init flow/write_netlist.tcl
+	cp $(SYNTH_DIR)/tlp_order.words.v $(EQCHECK_DIR)/in/words.v
+	sed "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))|" tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
