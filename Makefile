@@ -29,7 +29,7 @@ check-early: $(PLACED_DEF)
 # Floorplan and scan settings of the placed design
 check-floorplan: $(PLACED_DEF)
 	$(LAYOUT_SCRIPT) scripts/check_floorplan.py --stage global --def $(PLACED_DEF) --config flow/config.mk \
-		--signoff $(CONFIG)
+		--signoff signoff/tlp_order.sources.toml
 
 # Own checks seen to fail on their bad inputs
 check-cases: platform
@@ -53,7 +53,7 @@ model:
 # Own checks on the routed layout
 check-layout: $(FINAL_DEF)
 	$(LAYOUT_SCRIPT) scripts/check_floorplan.py --stage detailed --def $(FINAL_DEF) --config flow/config.mk \
-		--signoff $(CONFIG)
+		--signoff signoff/tlp_order.sources.toml
 	$(LAYOUT_SCRIPT) scripts/m7_strap_share.py --def $(FINAL_DEF) --config flow/config.mk
 	$(LAYOUT_SCRIPT) scripts/slvt_share.py --def $(FINAL_DEF) --config flow/config.mk
 	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(FINAL_GDS) --layer-map $(PLATFORM_COPY)/KLayout/asap7.lyt

@@ -8,7 +8,10 @@ export DESIGN_NICKNAME = tlp_order
 export PLATFORM = asap7
 export PLATFORM_DIR = $(BLOCK_HOME)/build/platform
 export SYNTH_NETLIST_FILES ?= $(BLOCK_HOME)/build/synth/tlp_order.v
-export SDC_FILE = $(BLOCK_HOME)/flow/constraints/func.sdc
+export SDC_FILE = $(BLOCK_HOME)/flow/constraints/layout.sdc
+
+# The flow unsets SDC_FILE in its later steps, so the clock tree step reads the constraints again from here.
+export LAYOUT_SDC = $(BLOCK_HOME)/flow/constraints/layout.sdc
 
 # Libraries, LVT first for flops and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -31,8 +34,15 @@ export PRE_FLOORPLAN_TCL = $(BLOCK_HOME)/flow/outline.tcl
 export IO_CONSTRAINTS = $(BLOCK_HOME)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_HOME)/flow/macros.tcl
 export TAPCELL_TCL = $(BLOCK_HOME)/flow/taps.tcl
+
+# Keep 1.5 um of rows clear around the register files, which leaves the 14 um rows of the pin channels their taps
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
 export PRE_PDN_TCL = $(BLOCK_HOME)/flow/m7_reserve.tcl
 export PDN_TCL = $(BLOCK_HOME)/flow/power_grid.tcl
+
+# Scan flops replace the plain ones once the floorplan is sized for them
+export POST_FLOORPLAN_TCL = $(BLOCK_HOME)/flow/scan_swap.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -45,5 +55,24 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Chains follow the first global placement
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/flow/scan_stitch.tcl
+
+# Clock trees
+# The register files leave clk_core while the trees are built and join the register tree after; timing repair
+# waits until the port budgets count from the built tree.
+export PRE_CTS_TCL = $(BLOCK_HOME)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(BLOCK_HOME)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# CLOCK_TREE_LIMITS carries the skew bound, in the form that the tool steps give it.
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+	-sink_clustering_size 24 -apply_ndr half $(CLOCK_TREE_LIMITS)
+
+# Hold margin for the fast corner
+# The register files need 50 ps of hold, and flat timing at the chip top reads hold a few ps worse than the block.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
 # Threads
 export NUM_CORES = 8
+

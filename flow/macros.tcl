@@ -45,7 +45,11 @@ set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
 set record_width [expr {double([$record getWidth]) / $dbu}]
 set channel 17.064
-set pair_width [snap_up [expr {2 * $bank_width + $channel}] $site_width]
+
+# Leave a gap between neighbouring pairs
+# Banks placed back to back stood 10 nm apart, which breaks the M1 to M3 spacing between their obstructions.
+set pair_gap 0.216
+set pair_width [snap_up [expr {2 * $bank_width + $channel + $pair_gap}] $site_width]
 set row_width [expr {4 * $pair_width}]
 set scoreboard_width [snap_up [expr {2 * $record_width + $channel}] $site_width]
 

@@ -14,12 +14,18 @@ set margin_x 1.728
 set margin_y 1.08
 
 # Sum the synthesized cells and the register files
+# Count each DFFHQN at the area of its SDFH twin, since the scan swap after the floorplan widens every flop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
+set scan_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regsub {^DFFHQN(x[1-3]_ASAP7_75t_)} [$master getName] {SDFH\1} scan_name]} {
+        set master [[ord::get_db] findMaster $scan_name]
+        incr scan_flops
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -52,7 +58,8 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-puts [format "outline: cells %.1f um2, register files %.1f um2, about %d taps" $cell_area $macro_area $taps]
+puts [format "outline: cells %.1f um2 with %d flops at scan size, register files %.1f um2, about %d taps" \
+    $cell_area $scan_flops $macro_area $taps]
 puts [format "outline: core %.3f x %.3f um (%d rows), die %.3f x %.3f um, utilization %.1f%%" \
     $core_width $core_height $rows $die_width $die_height \
     [expr {100.0 * $total_area / ($core_width * $core_height)}]]

@@ -33,11 +33,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Register files, M5 straps over their M4 rails
+# The core grid already joins M6 to M7 over the register files. A second set of V6 arrays from this grid lands
+# 8 nm beside the first and breaks the cut spacing.
 define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64 fakeregfile_32x46} -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -pitch 2.4 -spacing 1.08 -offset 0.6
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
-add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 puts [format "power_grid: M7 straps %.3f um wide every %.3f um, first at %.3f um from the core" \
     $m7_width [expr {2 * $period}] $m7_offset]

@@ -195,7 +195,8 @@ proc place_at { inst x y } {
 
 # Drive a scan output from the end of its chain
 # The port is tied low before stitching, directly or through a port buffer: the tie goes and a buffer takes over.
-proc drive_scan_out { block name source_net tail small_buffer_master } {
+# A new buffer is named by its chain: read_spef found no instance named scan_out[0]_driver in the extracted parasitics.
+proc drive_scan_out { block name chain source_net tail small_buffer_master } {
   set port [$block findBTerm $name]
   if { $port == "NULL" } {
     error "scan_stitch: the design has no port $name"
@@ -225,7 +226,7 @@ proc drive_scan_out { block name source_net tail small_buffer_master } {
     }
   }
   if { $buffer == "NULL" } {
-    set buffer [odb::dbInst_create $block $small_buffer_master "${name}_driver"]
+    set buffer [odb::dbInst_create $block $small_buffer_master "scan_out_driver_$chain"]
     [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $net
     lassign [$tail getLocation] x y
@@ -261,7 +262,7 @@ foreach chain $chains {
       [$inst findITerm QN] connect $previous
     }
   }
-  drive_scan_out $block "scan_out\[$chain_index\]" $previous [lindex $chain end] $small_buffer_master
+  drive_scan_out $block "scan_out\[$chain_index\]" $chain_index $previous [lindex $chain end] $small_buffer_master
 
   set domain_name [expr { $chain_index == $host_chain ? "hclk" : "clk_core" }]
   puts [format "scan_stitch: chain %d %-8s %5d flops, %s to %s" $chain_index $domain_name [llength $chain] \

@@ -1,4 +1,4 @@
-include = "signoff/tlp_order.limits.toml"
+include = ["signoff/tlp_order.limits.toml", "signoff/tlp_order.sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -56,8 +56,22 @@ set_input_delay {*}$bus_edge -min 0 $bus_inputs
 set_output_delay {*}$bus_edge -max 1800 $bus_outputs
 set_output_delay {*}$bus_edge -min 0 $bus_outputs
 
-# Scan outputs are read only while shifting, in the shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan, chains 0 to 6 on clk_core and chain 7 on hclk, with the budgets of the shift mode
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max 1800 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 1800 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$bus_edge -max 1800 [get_ports {scan_in[7]}]
+set_input_delay {*}$bus_edge -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$bus_edge -max 1800 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus_edge -min 0 [get_ports {scan_out[7]}]
+
+# The scan ports carry data only while shifting, at the shift period, so their setup is not checked here.
+# Their hold stays checked, since the SI pins and the chain ends are timed in this mode too.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Core reset
 # rst_core_n is asynchronous and enters through its synchronizer, so it is bounded by one core period and has no hold check.

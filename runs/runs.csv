@@ -1,0 +1,7 @@
+run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
+01_head_depth,a39503b,synthesis,0.000,0.000,,,,12067,HEAD_DEPTH 2: 58258 cells; HEAD_DEPTH 3: 58751 cells; depth 2 kept (nearer 47000)
+02_scan_place,a39503b+,global placement,0.011,0.000,-0.015,,,13396,scan swap and stitch in the flow; outline counts flops at scan size; 47.1% at global placement
+03_macro_clock_pins,a39503b+,clock tree,-0.002,-0.002,0.015,,,14595,register file clock pins on leaf-level nets: skew 344 ps and 11390 hold buffers; replaced by one buffer a register file
+04_first_route,a39503b+,detailed route,0.014,0.000,0.015,24,1189,14495,1168 V6 cut spacing from doubled grid vias over the register files and 21 M1-M3 spacing between abutting banks
+05_clean_route,a39503b+,final,0.076,0.000,0.011,24,0,14351,sign-off timing: slack clocks electrical sdc pass; constrained and exceptions fail on the scan ports of func.sdc
+06_scan_ports,a39503b+,final,0.053,0.000,0.012,22,0,14366,full rebuild with scan port budgets in func.sdc and scan_out_driver_N names; sign-off slack clocks electrical sdc constrained exceptions all pass
