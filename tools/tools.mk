@@ -18,7 +18,14 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	OPENROAD_EXE=/usr/local/bin/laypnr \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	CLOCK_TREE_LIMITS="$(CLOCK_TREE_LIMITS)"
+
+# Bound the tree's skew, which the tree builder would otherwise spend on data paths
+CLOCK_TREE_LIMITS = -max_skew 30
+
+# Pin the threads of the router's own sessions as the flow's
+LAYPNR = laypnr -threads 8
 
 # Keep the copied netlist, so that each step does not start from synthesis again
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -26,7 +33,7 @@ PLACED_DEF = $(FLOW_WORK)/tlp_order_placed.def
 PICTURE = $(BUILD)/tlp_order_placed.png
 PIN_ORDER = $(BUILD)/handoff/tlp_order_pins.tsv
 
-.PHONY: platform synth floorplan place picture equivalence
+.PHONY: platform synth floorplan place clock route final views picture equivalence
 
 platform: $(PLATFORM_COPY)/STACK
 
@@ -44,7 +51,7 @@ $(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl flow/constraints
 	gatesyn tools/synth.tcl $(RTL_FILE_LIST) $@ $(SYNTH_DIR)/stages $(PLATFORM_COPY) flow/constraints/func.sdc \
 		> $(SYNTH_DIR)/synth.log 2>&1; status=$$?; grep "^synth:\|FLOW-040\|ERROR" $(SYNTH_DIR)/synth.log; exit $$status
 
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) flow/constraints/func.sdc $(PLATFORM_COPY)/STACK
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) flow/constraints/func.sdc flow/constraints/layout.sdc $(PLATFORM_COPY)/STACK
 	$(FLOW_MAKE) synth
 
 floorplan: $(FLOW_RESULTS)/1_synth.odb
@@ -52,8 +59,50 @@ floorplan: $(FLOW_RESULTS)/1_synth.odb
 
 place: floorplan
 	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/3_3_place_gp.odb
-	LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) laypnr -exit -no_init flow/write_def.tcl
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) $(LAYPNR) -exit -no_init flow/write_def.tcl
 	$(PYTHON) scripts/make_stack.py --pins-from $(PLACED_DEF) --pin-order $(PIN_ORDER)
+
+clock: place
+	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/4_cts.odb
+
+route: clock
+	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_route.odb
+
+# Final layout: GDS, the DEF that sign-off reads and a picture
+FINAL_LAYOUT_DEF = $(FLOW_WORK)/tlp_order_final.def
+FINAL_PICTURE = $(BUILD)/tlp_order_final.png
+
+final: route
+	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.sdc
+	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_LAYOUT_DEF) $(LAYPNR) -exit -no_init flow/write_def.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT_DEF=$(FINAL_LAYOUT_DEF) LAYOUT_PICTURE=$(FINAL_PICTURE) \
+		openroad -exit -no_init -no_splash flow/picture.tcl
+
+$(FINAL_LAYOUT_DEF): $(FLOW_RESULTS)/6_final.odb
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit -no_init flow/write_def.tcl
+
+# Hand-off views, one session a corner
+# The timing models come from an SDC without set_driving_cell, since a driver on the clock port would enter every arc.
+HANDOFF = $(BUILD)/handoff
+VIEW_SDC = $(HANDOFF)/tlp_order_views.sdc
+VIEW_LIBS_SS = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
+
+views: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/tlp_order.gds
+	cp flow/constraints/func.sdc $(HANDOFF)/tlp_order_func.sdc
+	cp flow/constraints/shift.sdc $(HANDOFF)/tlp_order_shift.sdc
+	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(VIEW_SDC)
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SDC=$(VIEW_SDC) \
+		VIEW_RCX=$(PLATFORM_COPY)/rcx_patterns.rules VIEW_ABSTRACT=$$(test $$corner = SS && echo 1 || echo 0) \
+		VIEW_LIBS="$(subst _SS_,_$${corner}_,$(VIEW_LIBS_SS))" \
+		$(LAYPNR) -exit -no_init flow/write_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+		grep "^write_views" $(HANDOFF)/views_$$corner.log; \
+	done
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_PICTURE=$(PICTURE) \
@@ -69,10 +118,15 @@ EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nld
 comma = ,
 
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with its inputs one below.
+# Scan is stitched in layout, so the check compares the functional mode: scan_en is held low, and scan_out, which
+# the RTL ties low and the chains drive, comes off both designs.
 equivalence: $(FLOW_RESULTS)/3_3_place_gp.odb
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_NETLIST=$(EQCHECK_DIR)/in/placed.v laypnr -exit -no_init flow/write_netlist.tcl
+	LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_NETLIST=$(EQCHECK_DIR)/in/placed.v $(LAYPNR) -exit -no_init flow/write_netlist.tcl
 	cp $(SYNTH_DIR)/tlp_order.words.v $(EQCHECK_DIR)/in/words.v
+	perl -0pi -e 's/,\s*scan_out\s*\)/)/; s/^\s*output \[7:0\] scan_out;\n//m' $(EQCHECK_DIR)/in/words.v
+	perl -0pi -e 's/,\s*scan_out\s*\)/)/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $(EQCHECK_DIR)/in/placed.v
 	sed "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))|" tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
+	echo "constants: {scan_en: 0}" >> $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
