@@ -66,3 +66,8 @@ signoff: final check-layout
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/dft $(BUILD)/platform $(BUILD)/signoff*
+
+# Small picture of the routed block for the README
+runs/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$@ \
+		LAYOUT_PICTURE_WIDTH=640 openroad -exit -no_init -no_splash flow/picture.tcl

@@ -3,8 +3,10 @@ tlp_order Design Review
 
 The plan was reviewed from the requirements alone, by working concrete cases through it. The table keeps
 each finding, its severity, how the plan was changed and what shows the change to hold. Runs named
-``+test=`` are testbench runs, described in tlp_order Specification, section Verification. The second
-part of the table holds the cases of a second review of the changed plan.
+``+test=`` are testbench runs with their phases, and the protocol models, the testbench and the own
+scripts are described in tlp_order Specification, section Verification. Run records are cited by their
+titles. The second part of the table holds the cases of a second review of the changed plan, and the last
+row a case that the pipeline model found in the RTL's plan.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,8 @@ part of the table holds the cases of a second review of the changed plan.
      - Stamps order a VC's headers against its posted writes only, from a 12-bit posted sequence per VC.
        Near the window's limit only that VC's posted credit returns are held back, and ``ing_ready`` no
        longer stalls.
-     - pipeline model with a held non-posted and a held posted head, ``+test=holdback``
+     - message model with the switch core withholding non-posted credit, its changed copy with a span
+       of 3, ``+test=holdback`` (4,096 stamps past a held non-posted pool, span driven to the hold-back)
    * - O2, L1
      - A 4 KB write in entry 0 and a small write in entry 1 of queue 0. Held strictly, entry 1 halves the
        posted rate. Let go loosely, entry 1 passes entry 0 in the cycle in which entry 0 parks, before
@@ -31,72 +34,80 @@ part of the table holds the cases of a second review of the changed plan.
      - high
      - Entry 1 goes only with entry 0 granted on the lane before it, or, when entry 0 parks, only if it
        passes entry 0 as it would pass a parked record.
-     - message model, ``+test=ordering`` for both cases, ``+test=workload`` posted phase at 2 grants per
-       cycle
+     - pipeline model and its changed copy in which entry 1 goes without passing, ``+test=park``
+       (large write with a small write behind it, entry 1 behind a parked posted write),
+       ``+test=workload`` posted backlog at 2 grants per cycle
    * - O3, L2
      - Pool 0 has one header credit. A record selected for re-issue reserves it, and in the same cycle an
        ro head of queue 0 is granted on the same pool value, so the header count wraps to 255.
      - high
      - A re-issue selection bars every grant and park of its pool in its cycle.
-     - pipeline model, ``+test=credit`` with one header credit and both candidates ready, RTL assertion
-       that no pool goes below zero
+     - pipeline model and its changed copy without the bar, ``+test=park`` (one header credit, a
+       re-issue and an ro head in one cycle), RTL assertions that no pool goes below zero
    * - O4
      - Queues 0 and 3 park in the same cycle. The scoreboard has one write port, so a record is lost
        while its summary entry stays valid.
      - high
      - At most one park per cycle, by rotating priority over queues 0, 1, 3 and 4, and no re-issue of a
        record in the cycle in which it is written.
-     - ``+test=park`` with two park candidates, RTL assertion on the scoreboard write port
+     - ``+test=park`` (park candidates of all four groups in two cycles), RTL assertions of one park
+       and one scoreboard write per cycle
    * - L3
      - The switch core leaves reset and sends its credit advertisement while the block's pools are still
        held in reset. The updates are lost and VC0 posted traffic never moves.
      - high
      - New output ``egr_cu_ready``, low while the pools are in reset, and the switch core sends updates
        only while it is high.
-     - ``+test=resets`` with updates offered from the first cycle after ``rst_core_n`` rises
+     - ``+test=resets`` (update offered while ``egr_cu_ready`` is low, core reset at minimum length with
+       updates offered at once)
    * - B1
      - The loop was budgeted at 35 gate delays, but loaded LVT stages at SS and the loop's wire leave
        room for only about two dozen.
      - high
-     - Arbiter in the middle of the channel, selection by rotating priority instead of by age, stamp
-       comparisons registered a cycle ahead where possible. tlp_order Specification, section Budgets,
-       derives the loop again.
-     - placed timing at SS, with the loop's worst paths in a run record
+     - Arbiter in the middle of the channel, selection by rotating priority instead of by age, the
+       scoreboard's head stamp and credits, the re-issue readiness and the zero flags registered a cycle
+       ahead, and the next window and pool values prepared for every outcome. tlp_order Specification,
+       section Budgets, derives the loop again.
+     - routed setup at SS in Run 05: clean route and first timing sign-off and Run 06: rebuild with the
+       scan port constraints
    * - B2
      - The grant lanes as an eight-stage chain muxed in the arbitration cycle take about 1,260 ps with
        derates.
      - high
      - The lanes are a tree joined at the arbiter. If placed timing still misses, the lanes get a
        register of their own and the empty-queue latency grows by one cycle, within the limit.
-     - placed timing of the lane paths, ``+test=latency``
+     - routed timing without a lane register in Run 06: rebuild with the scan port constraints,
+       ``+test=latency`` at 4 cycles
    * - B3
      - With the platform's M6 straps, the grid fed on M7 at a 40 um pitch drops 26 to 38 mV against
        21 mV, and the macros alone draw 49 mA per rail.
      - high
      - Denser M6 straps, feed rows through both macro rows, channel buses on M4 first.
-     - signoff ir at every layout, the M7 strap-share script
+     - the M7 strap-share script on the routed block. Static drop has not been run at sign-off yet.
    * - O5
      - A completion enters an empty queue just after a posted write went to a bank. The posted head is
        unknown for two cycles and the completion needs seven cycles to egress.
      - medium
      - Banks are used only behind the flop entries, so window entry 0 is valid whenever a queue holds an
        entry, and the unknown head no longer exists.
-     - RTL assertion on window entry 0, ``+test=latency`` with posted writes and completions mixed
+     - RTL assertion on window entry 0 in every run, ``+test=latency`` (posted writes and completions
+       into empty queues)
    * - L5
      - ``hresetn`` alone during a counter read leaves the core's acknowledge high, and the first read
        after the reset takes the stale acknowledge and returns the wrong counter.
      - medium
      - After ``hresetn`` and after an abort, the slave starts a core-domain request only once its
        synchronized acknowledge is low.
-     - ``+test=resets`` with ``hresetn`` in each cycle of a counter read and a read in the first cycle
-       after it
+     - ``+test=resets`` (``hresetn`` in each cycle of a counter read, with a read in the first cycle
+       after it)
    * - B4
      - Standard cells were estimated at 4,900 um2, which needs an unusually small cell. A usual mix gives
        about 6,100 um2, and the outline would start at 52%.
      - medium
      - The outline is derived again from the area and set by the first synthesis, then frozen at RTL
        freeze.
-     - the floorplan script's utilization figure at the first placement
+     - Run 01: first synthesis and the head window depth, Run 02: scan flops in the flow (47.1% at
+       global placement with scan flops counted)
    * - B5
      - The register files' Liberty is typical only with about 50 ps of hold. At FF each macro input needs
        several hold buffers, thousands in all, and at SS these would add 80 to 135 ps to a read address
@@ -104,12 +115,13 @@ part of the table holds the cases of a second review of the changed plan.
      - medium
      - Write masks tied high, macro inputs driven from registers in the pin channels, no read address
        straight from the arbitration, hold buffers counted in the instance estimate.
-     - hold at FF after the clock tree and the loop's paths at SS, in run records
+     - Run 03: register file clock pins on the tree, hold at FF and setup at SS in Run 06: rebuild with
+       the scan port constraints. The hold figures rest on the typical-only Liberty.
    * - B6
      - The hclk domain holds about 150 flops, so eight chains cannot all be balanced.
      - low
      - Chains 0 to 6 are balanced among themselves, and chain 7 holds the hclk domain.
-     - scan shift simulation, scan settings check
+     - scan shift simulation, chain balance in the floorplan and settings check
    * - second review, case 1
      - Each queue has its own ingress credits. With no posted credit the link layer could send a read
        before an older write, and the read would be stamped as older than the write.
@@ -117,27 +129,41 @@ part of the table holds the cases of a second review of the changed plan.
      - Link-layer sending rule in tlp_order Specification. Within a VC a non-posted or completion header
        never passes an older posted header that waits for credit. The statement that non-posted headers
        never wait is corrected accordingly.
-     - the rule in the testbench's link-layer model, ``+test=holdback``
+     - message model and its changed copy that lets a non-posted header pass, the rule in the
+       testbench's link-layer model in every run, ``+test=holdback``
    * - second review, case 2
      - Four flop entries per queue cannot cover the bank read pipeline. The window runs dry, reads pass
        writes and the posted rate halves.
      - high
      - Eight flop entries per queue, which is two granted in the decision cycle, four in flight and two
        for the new reads.
-     - ``+test=workload``, VC0-posted-only phase
+     - pipeline model storage run, ``+test=workload`` (VC0 posted backlog of 100 at 2 grants per
+       cycle)
    * - second review, case 3
      - The plan granted a selected record in the next cycle, which the scoreboard's registered read
        cannot do, and its rules let a record be chosen again while its read was under way.
      - high
      - The re-issue takes its real three cycles from selection to grant, and a record is marked in flight
        at selection, with no other record of its group selected until it has left.
-     - ``+test=park``, RTL assertion that no record is selected twice
+     - pipeline model and its changed copy that selects a record twice, ``+test=park`` (every group
+       full with all eight records re-issued), RTL assertion that no record is selected twice
    * - second review, case 4
      - ``HEAD_DEPTH`` 1 was allowed, but then a queue gives only one entry per cycle and a stream of
        writes misses the rate.
      - medium
      - ``HEAD_DEPTH`` is restricted to 2 or 3.
-     - ``+test=workload``, posted-only phase
+     - Run 01: first synthesis and the head window depth, ``+test=workload`` (VC0 posted backlog)
+   * - pipeline model
+     - A header reaches its queue while the queue's last bank entry is being read. By the planned rule it
+       goes to a bank behind that entry, the flops drain, and window entry 0 is empty for two cycles
+       while the queue holds an entry. In a posted queue a non-posted or completion head could pass the
+       write in the bank.
+     - high
+     - While a bank read is in flight and the banks are empty, the header waits one cycle in the bank
+       write-data registers and lands in the flops behind the read's data.
+     - pipeline model storage run and its changed copy with the planned rule, RTL assertion on window
+       entry 0 in every run, ``+test=workload`` (VC0 posted backlog), ``+test=latency`` (completions
+       beside a posted backlog in the banks)
 
 Proposals not taken
 -------------------
@@ -145,5 +171,4 @@ Proposals not taken
 - Marking settled entries and ranking them oldest for lane choice, which the first review proposed
   against O1. The posted sequence makes it unneeded, and lanes no longer go by age.
 - A registered age matrix of all sixteen heads, proposed against B1. With rotating priority only the
-  posted-against-other comparisons remain, and those are registered a cycle ahead where the next state
-  allows.
+  posted-against-other comparisons remain. They compare registered stamps within the cycle.

@@ -3,7 +3,8 @@ tlp_order Integration Notes
 
 Each of the ten ports of the switch has one copy of tlp_order, abutted to its link layer on the west and
 facing the central switch core on the east. These notes give what you need to place and connect it. The
-ports, their handshakes and the register map are in tlp_order Interface.
+ports, their handshakes and the register map are in tlp_order Interface. The block's outline and figures are in tlp_order
+Specification, section Floorplan.
 
 Pin edges
 ---------
@@ -67,8 +68,10 @@ Entries inside the block are discarded without credit, so a link layer that kept
 block reset would overrun the queues, and a switch core that kept its own state would never see the
 discarded grants. You may release the three in any order. The block holds ``ing_ready`` and
 ``egr_cu_ready`` low until it is out of reset, so the link layer sends nothing and the switch core's
-credit advertisement waits. ``hresetn`` follows your AHB system and is independent of ``rst_core_n``.
-In scan shift, hold both resets high.
+credit advertisement waits. Reads of the core's registers answer ERROR until the AHB slave sees the core
+out of reset, so your software polls STATUS after each core reset until a read answers OKAY. ``hresetn``
+follows your AHB system and is independent of ``rst_core_n``, and needs no wait after it while four
+clk_core periods stay shorter than two hclk periods. In scan shift, hold both resets high.
 
 Routing over the block
 ----------------------

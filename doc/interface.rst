@@ -159,9 +159,11 @@ older than lane 1. There is no other back-pressure, since ``ing_ready`` is low o
 
 The block classifies each lane by its type code and vc bit, stamps it as tlp_order Specification,
 section Stamps and hold-back, describes, and enqueues it. A lane is dropped at classification when its
-type is reserved (codes 10 to 15) or when its queue already counts 128 entries. The count includes
-entries that leave the queue in the same cycle and headers of the queue still in the pipeline ahead of
-this one, lane 0 of the same beat among them. A dropped lane takes no stamp, no ID-table count and no
+type is reserved (codes 10 to 15) or when its queue already counts 128 entries. The count includes the
+headers of the queue classified ahead of this one, lane 0 of the same beat among them, and still
+includes entries that left the queue in the cycle of the classification or the cycle before. A link
+layer that keeps its credits never meets this, since a returned credit reaches it two cycles after its
+entry left. A dropped lane takes no stamp, no ID-table count and no
 credit, sets its ERROR bit and increments COUNTERS 40. The other lane of the beat is handled as if the
 dropped lane had not been there.
 
@@ -237,7 +239,9 @@ The slave follows the AMBA 3 AHB-Lite Protocol Specification. A transfer is an a
      - OKAY without wait states
    * - read of STATUS, ERROR or a counter while the slave sees the core out of reset
      - OKAY after wait states, with the value the core captured
-   * - read of STATUS, ERROR or a counter while the slave sees the core in reset
+   * - read of STATUS, ERROR or a counter while the slave sees the core in reset, which includes the
+       cycles after power-up and after each core reset until the release has passed the slave's
+       synchronizer
      - ERROR
    * - read of STATUS, ERROR or a counter during which the slave sees the core enter reset before it
        sees the acknowledge
@@ -335,7 +339,8 @@ wrapping from 0xFFFF_FFFF to 0:
    * - 4q
      - headers enqueued into queue q, dropped headers excluded
    * - 4q + 1
-     - headers granted from queue q, re-issues excluded
+     - headers of queue q granted on the lanes, re-issued records included, each counted once in its
+       grant cycle and not when it parks
    * - 4q + 2
      - cycles in which window entry 0 of queue q is valid, its pool holds a header credit and its data
        credits, and an ordering rule holds it
@@ -345,7 +350,7 @@ wrapping from 0xFFFF_FFFF to 0:
    * - 32 + g
      - parks into group g (queues 0, 1, 3, 4)
    * - 36 + g
-     - re-issues from group g, one per record
+     - re-issued records of group g, each counted in its grant cycle
    * - 40
      - dropped headers, both causes
 
@@ -360,9 +365,9 @@ Timing relations
 
    * - Relation
      - Figure
-   * - a header taken at edge e into an empty queue, with credit and no ordering hold, is taken by the
-       switch core at edge
-     - e + 4, or e + 5 if the grant lanes have a register of their own
+   * - a header taken at edge e into an empty queue, with credit and no ordering hold, is shown on
+       ``egr_valid`` from edge e + 3 and taken by the switch core at edge
+     - e + 4
    * - limit of the same latency
      - e + 6
    * - the credit of an entry that leaves by grant appears on ``ing_cr_count`` at the earliest in the cycle
@@ -375,6 +380,8 @@ Timing relations
      - p + 7 or later
    * - a CTRL bit written by a transfer whose data phase ends at an hclk edge acts in the core from
      - the second or third clk_core edge after it
+   * - wait states of a read of STATUS, ERROR or a counter after the previous handshake has finished
+     - 3 or 4
    * - a read of STATUS, ERROR or a counter ends within, after its address phase, including the first
        read after ``hresetn`` or an abort
      - 16 hclk cycles
@@ -492,6 +499,7 @@ The minimum lengths of both resets are given in tlp_order Specification, section
      - returns to 0x0000_0007, which the core takes through its synchronizers
 
 After ``rst_core_n`` rises, the first beat can be taken at the first edge with ``ing_ready`` high, and the
-first update at the first edge with ``egr_cu_ready`` high. After ``hresetn`` rises, the first transfer is
+first update at the first edge with ``egr_cu_ready`` high. Core-domain reads answer ERROR until the slave
+sees the core out of reset, so software polls STATUS until a read answers OKAY. After ``hresetn`` rises, the first transfer is
 served. The link layer and the switch core are reset with the core, and the link layer then holds 128
 header credits for every queue.

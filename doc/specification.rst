@@ -187,13 +187,25 @@ a beat.
      - e + 4
 
 A header that enters an empty queue with credit and no ordering hold is therefore arbitrated in the
-cycle that starts at e + 2. The only stage that may have to be added is a register on the grant lanes
-(see Floorplan), which delays every grant by one cycle and leaves the rest unchanged.
+cycle that starts at e + 2, ``egr_valid`` shows it from edge e + 3, and the switch core takes it at edge
+e + 4. The testbench measures this latency from the beat edge to the edge at which the switch core takes
+the grant, and finds 4 cycles for every probe. Routed timing closes without a register on the grant
+lanes, so the block has none.
 
 The loop of the design is stage A. Every grant changes the next cycle's heads, pools and tables, so the
 pass or hold decision for all sixteen heads, the choice of up to two grants and the update of pointers,
-pools and tables are made in one cycle. Stamp comparisons that can be formed a cycle ahead, from the next
-state of the windows and the scoreboard summary, are registered to keep that cycle short.
+pools and tables are made in one cycle. The arbiter compares stamps and credits within the cycle, straight
+from registers: the window entries, the pools and the scoreboard's registered head values. The following
+are prepared a cycle ahead so that the loop only selects among them:
+
+- per scoreboard group, the data credits of the head record and, for the posted groups, its stamp,
+  loaded from the next head slot, or from the entry parking now when the group is empty
+- per group, the re-issue readiness (head record written and no record of the group in flight)
+- the ID tables' zero flags
+- per queue, the next window and staging state for each pop count (0, 1, 2), selected by the late pop
+  count
+- per pool, the result of every spend option with its update and saturation, selected by the one-hot
+  spend
 
 Queues
 ------
@@ -203,11 +215,38 @@ part of eight entries. The flop part is a window of ``HEAD_DEPTH`` fixed registe
 oldest, followed by a staging buffer of ``8 - HEAD_DEPTH`` entries. The arbiter reads window entries 0
 and 1 straight from their flops.
 
-Writes. A header goes to the flop part while the flop part has room and no entry of the queue is in a
-bank or in flight from a bank. Otherwise it goes to the bank that the write pointer's parity names, so the
-two headers of one beat always go to different banks. Room is judged from the registered count of the
-flop part, which still counts the entries granted in the current cycle. Entries leave strictly in order,
-flops first, then banks.
+Writes. Each header of a beat that reaches stage Q is stored by one of three rules, judged for the
+beat as a whole from registered state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Storage
+   * - both banks empty, no bank read between its address register and its data, no header waiting in
+       the bank write-data registers, and a flop slot free for every header of the beat
+     - straight into the flop part (window or staging) at the end of the cycle
+   * - both banks empty and a flop slot free for every header, but a bank read between its address
+       register and its data, or a header waiting
+     - into the bank write-data registers for one cycle, then into the flop part behind the read's
+       data, with no bank write
+   * - any other case
+     - into the bank that the write pointer's parity names, so the two headers of one beat go to
+       different banks
+
+A flop slot counts as taken while it holds an entry, or is reserved for a bank read in flight or for a
+waiting header. Room is judged from the registered count, which still counts the entries granted in the
+current cycle. Entries leave strictly in order, flops first, then banks.
+
+The middle rule answers a case that a search of the queue counts and the pipeline model both found. With
+the rule first planned (flops while no entry
+is in a bank or in flight, else a bank), a header that arrived while the queue's last bank entry was being
+read went to a bank behind it. The queue then drained its flops, and window entry 0 stayed empty for two
+cycles while an entry waited in the bank. In a posted queue a non-posted or completion head could then
+pass that write. A search of the queue counts gave the same case. With the middle rule the late header
+lands behind the read data, one cycle later than a direct write, and the flop part never empties while
+the queue holds an entry.
 
 Reads. In cycle t the queue decides from registered occupancy alone, never from the current
 arbitration, whether to fetch one or two bank entries. The read address and enable are registered at the
@@ -228,7 +267,8 @@ issue its own two reads it must be sure of room for them at arrival, so the flop
 single posted stream falls to about half the rate.
 
 Window entry 0 is valid whenever the queue holds an entry, because a header is written to a bank only
-behind flop entries and the fetch keeps the flop part from running dry. An RTL assertion checks this.
+behind flop entries or entries in flight, and the fetch keeps the flop part from running dry. An RTL
+assertion checks this.
 
 HEAD_DEPTH. The parameter sets how many of the eight flop entries are fixed window registers. You may set
 2 (the default) or 3. The arbiter takes entries 0 and 1 of a queue, so with a depth of 1 the second entry
@@ -298,10 +338,12 @@ counted. Each table takes up to two increments and two decrements per cycle, and
 flag per bucket. The non-posted table is read by the non-posted heads of its VC, the completion table by
 the completion heads, and each sits beside its readers.
 
-A zero flag shows its count as it was one edge earlier. A posted header is counted at e + 1 and its flag
-changes at e + 2, which is the first edge at which a younger header can be in a window, so a stale flag
-can only delay a pass. A table can hold a head that might pass (two IDs in one bucket, or younger writes
-in the bucket), but never lets pass a head that must wait.
+The increments are registered at the end of stage C (edge e + 1), and the count and its zero flag change
+at e + 2, the first edge at which a younger header can be in a window. The decrements are registered at
+the egress with the grant, so a count falls and its zero flag sets at the second edge after the grant
+cycle, one cycle after the write has left. A late flag can only delay a pass. A table can hold a head that
+might pass (two IDs in one bucket, or younger writes in the bucket), but never lets pass a head that must
+wait.
 
 Ordering rules
 --------------
@@ -363,8 +405,10 @@ A candidate (window entry 0 or 1 of a queue) is eligible in a cycle when all of 
 
 Lane 0 goes to the re-issue register when it holds a record. The remaining lanes go to eligible
 candidates by a rotating priority over queues 0 to 7, with entry 0 before entry 1 of one queue. After a
-cycle in which any queue head is granted, the priority starts at the queue after the highest-priority
-queue that was granted. Lane 1 is used only together with lane 0.
+cycle in which any queue is granted a lane, the priority starts at the queue after the highest-priority
+queue that was granted, and a cycle without such a grant leaves it unchanged. Re-issues do not move it.
+Park and re-issue selection each rotate over the four groups the same way, starting after the group last
+chosen. Lane 1 is used only together with lane 0. After reset the priority starts at queue 0 and group 0.
 
 Parking, re-issue and starvation
 --------------------------------
@@ -372,8 +416,12 @@ Parking, re-issue and starvation
 The scoreboard is the pair of fakeregfile_32x46 macros, ``sb_lo`` holding bits 45:0 and ``sb_hi`` bits
 91:46 of 32 records of 92 bits, written and read at one address. A record holds the queue entry in bits
 63:0, the queue number in bits 66:64 and the ID bucket in bits 71:67, and the rest is written as zero.
-Each group of eight records is a FIFO. A flop summary holds, per record, the valid and in-flight bits,
-the stamp, the bucket, the data credits, ro and ido. The summary is what the heads check against.
+Each group of eight records is a FIFO. A flop summary holds, per record, a valid, an in-flight and a
+written flag and the data credits, and for the posted groups (0 and 2) also the stamp and the bucket. Per
+group it holds the head and tail slots and the head's wait count, and the head's data credits and, for a
+posted group, stamp, registered a cycle ahead. The ro and ido bits stay in the macros. The heads check
+against the summary: a posted head against the valid flags and buckets of its group, a non-posted or
+completion head against the registered stamp of the oldest parked posted record of its VC.
 
 Park. In a cycle, window entry 0 of queue 0, 1, 3 or 4 parks when CTRL.park_en is set, it passes its
 ordering checks, its pool has a header credit but less data credit than it needs, its group has room, its
@@ -383,8 +431,9 @@ record's write registers load, and the macros write it at the end of p + 1. The 
 and its credit is owed to the link layer.
 
 Re-issue. In cycle t, at most one group head is selected, by a rotating priority over the groups, among
-those that are not in flight, have no other record of their group in flight, were parked in cycle t - 2
-or earlier, and whose pool holds a header credit and the record's data credits. The selection reserves
+those whose record is written, with no record of their group in flight, and whose pool holds a header
+credit and the record's data credits. A record parked in cycle p is written at the end of p + 1 and can
+be selected from cycle p + 2. Neither CTRL.park_en nor starvation stops a re-issue. The selection reserves
 those credits at the end of t and bars every grant and park of that pool in t, so the reservation and a
 grant never spend one credit. The record is marked in flight at selection, so it is never chosen twice.
 
@@ -415,9 +464,10 @@ Credit pools and returns
 
 Credit pools 0 to 7 follow the queue numbers. Each holds an 8-bit header count and a 12-bit data count,
 both cleared by reset. A grant spends one header credit and its data credits at the end of its cycle, a
-re-issue selection reserves them at the end of its cycle, and a park spends nothing. An update from the
-switch core is registered at the edge that takes it and added at the next edge, together with that
-cycle's spends. A result above 255 or 4095 is held at that limit and sets ERROR.pool_overflow.
+re-issue selection reserves them at the end of its cycle, and a park spends nothing. At most one spend
+option applies to a pool in a cycle (entry 0, entry 1 beside a parking entry 0, both entries, or a
+re-issue reservation). An update from the switch core is registered at the edge that takes it and added
+at the next edge, together with that cycle's spends, so the arbiter sees it from that edge on. A result above 255 or 4095 is held at that limit and sets ERROR.pool_overflow.
 ``egr_cu_ready`` is low exactly while the pools are in reset, so the switch core's first updates, which
 are its credit advertisement, are never lost.
 
@@ -528,13 +578,24 @@ abort, it also waits until any acknowledge that was on its way through the synch
 If the slave sees the core in reset while it waits for the acknowledge, it aborts the read with an ERROR
 response.
 
+A read that finds the previous handshake finished takes 3 or 4 wait states, depending on the phase of
+the two clocks. The request needs two clk_core edges to be seen and two more to raise the acknowledge,
+and the acknowledge needs two hclk edges to be seen. The testbench's clocks give 4. A read that closely
+follows another one also waits for the previous acknowledge to fall.
+
+The slave answers a read of STATUS, ERROR or a counter with ERROR, with the two-cycle ERROR response as long as it sees the core in reset. That includes the time after power-up and
+after each core reset until the release has passed the slave's synchronizer. Software therefore polls
+STATUS after a core reset until a read answers OKAY, with bit 16 set.
+
 Resets
 ------
 
 ``rst_core_n`` is asserted asynchronously by the chip. A three-stage synchronizer of plain flops
 (``tlp_reset_sync``, scan flops in layout) samples it, and two pipeline stages carry the synchronized
-reset to four regions (ingress, queues, grant path, registers and counters) as a synchronous reset. Every
-region has the same depth, so the whole core enters and leaves reset at one edge. Clock gates open while
+reset to five regions as a synchronous reset: ingress with the credit returns, the north macro row
+(queues 0 to 2 and 6 with the VC0 ID tables), the south macro row (queues 3 to 5 and 7 with the VC1 ID
+tables), the grant path, and the registers with the counters. Every region has the same depth, so the
+whole core enters and leaves reset at one edge, and the slave learns of it from the registers' region. Clock gates open while
 their region is in reset, so gated registers clear too.
 
 A core reset alone empties the queues, the scoreboard, the ID tables, the pools, the owed credits and the
@@ -559,7 +620,12 @@ longer. ``hresetn`` must stay low for 2 hclk cycles. These follow from what each
   the core's reset pass the same stages, so the core stays in reset as long as ``rst_core_n`` is low. A
   level held for 4 hclk cycles is caught even when the first stage resolves late, and leaves the slave a
   cycle to end a read in flight with ERROR.
-- hresetn acts at hclk edges. Two cycles give every hclk register a reset edge with one to spare.
+- hresetn acts at hclk edges. Two cycles give every hclk register a reset edge with one to spare. A
+  read cut by hresetn can leave the core's acknowledge high. The core lowers it within four clk_core
+  cycles of seeing the request fall, and since 4 x 1.25 ns is less than 2 x 4 ns, it is low before the
+  shortest hresetn ends. The slave's synchronizer then flushes it, and the slave starts no request while
+  it still sees the acknowledge high, so hresetn needs no wait of its own. The rule holds while four
+  clk_core periods stay shorter than two hclk periods.
 
 The synchronizers of the core's CTRL copy have no reset. A core reset lasts longer than their two stages,
 so the core leaves reset with the current CTRL value.
@@ -585,45 +651,45 @@ Floorplan
 ---------
 
 Outline. The outline is a rectangle of 1.6:1, long east to west, sized for 46% utilization at floorplan,
-counted as signoff counts it (cells, taps and macros over the core). Hold buffers are inserted after the
-clock tree and are left out of that count. The first outline comes from the architecture's area figures,
-corrected for two changes that the design review made.
+counted as signoff counts it (cells, taps and macros over the core). The floorplan script sums the
+synthesized cells, counting each flop at the area of the scan flop that replaces it after the floorplan,
+adds the macros and an estimate of the taps (two end caps a row and one tap each 25 um), and divides by
+0.46. It rounds the core to an even number of rows and to whole sites, and adds a margin of 1.728 um east
+and west (27 M7 tracks) and 1.08 um north and south (4 rows), so that the M7 stripes line up with the
+core. Hold buffers are inserted after the clock tree and are left out of the count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 70 30
 
    * - Item
-     - Area (um2)
-   * - standard cells of the architecture with 6,560 flops, at its usual mix of 0.09 um2 a logic cell
-     - 6,100
-   * - 2,300 more flops in windows and staging, since a queue has eight flop entries instead of four,
-       each a scan flop of 0.36 um2 with about four selecting cells
-     - 1,700
-   * - 1,350 registers on the macro inputs, which the architecture's count leaves out, each with about
-       one cell
-     - 620
-   * - standard cells at floorplan
-     - 8,400
+     - Figure
+   * - standard cells at synthesis, flops at scan size (10,107 flops)
+     - 8,969.5 um2
    * - 16 fakeregfile_64x64 of 8.36 by 28 um and 2 fakeregfile_32x46 of 6.08 by 16.8 um
-     - 3,950
-   * - taps, two end caps a row and one each 25 um, about 5,300 of 0.03 um2
-     - 150
-   * - total at floorplan
-     - 12,500
+     - 3,949.6 um2
+   * - taps and end caps placed
+     - 4,253
+   * - core, 494 rows
+     - 213.138 by 133.380 um
+   * - die
+     - 216.594 by 135.540 um
+   * - utilization after global placement
+     - 47.1%
+   * - utilization after routing, with hold buffers, without fill
+     - 50.5%
 
-The core needs 12,500 / 0.46 = 27,200 um2, which at 1.6:1 is about 208.5 by 130.3 um. With a margin
-of 1.728 um east and west (27 M7 tracks) and 1.08 um north and south (4 rows), the first die is about
-212 by 132.5 um, which keeps 1.6:1. The west zone then takes 29 um and the east zone 44 um. The
-floorplan script computes the outline from the synthesized area by the same rule, and RTL freeze fixes it
-(see Figures at RTL freeze). The hold buffers, 300 to 900 um2, bring the routed utilization to 47 to 49%.
+With the flops counted at their synthesized size the same rule gave a core of 206.9 by 129.6 um, which
+the swap to scan flops then filled past the target (Run 02: scan flops in the flow).
 
 Macro rows. The macros lie in two rows, flush with the north edge (VC0 queues and UIO request) and the
 south edge (VC1 queues and UIO completion). From west to east each row holds the UIO, posted, non-posted
 and completion queues, so a column holds the north and south queue of one class. The two banks of a
 queue stand side by side, bank 0 MY and bank 1 R0, with their M4 pins facing a shared pin channel of
-17.064 um. After halos of 1.5 um this leaves rows of 14 um in the channel, which still get taps. A row of
-four pairs is 135.1 um long.
+17.064 um. After halos of 1.5 um this leaves rows of 14 um in the channel, which still get taps.
+Neighbouring pairs stand 0.216 um apart, since banks placed back to back break the M1 to M3 spacing
+between their obstructions (Run 04: first detailed route). A row of four pairs is 136.08 um long and starts
+at the west edge of the core.
 
 .. list-table::
    :header-rows: 1
@@ -631,28 +697,26 @@ four pairs is 135.1 um long.
 
    * - Zone
      - Contents
-   * - west zone
+   * - west end of the central channel
      - ingress and C registers, classifier, stamps, hold-back detection, owed-credit counters and the
-       ``ing_cr_count`` register, next to the west pins. It takes 40% of the width left beside the macro
-       rows.
+       ``ing_cr_count`` register, next to the west pins
    * - pin channels
      - each queue's window, staging and macro input registers, between its two banks
    * - central channel
-     - the 74 um between the macro rows. It carries the write bus east, the ID tables beside the
+     - the 77 um between the macro rows. It carries the write bus east, the ID tables beside the
        non-posted and completion columns, and in its middle, between the posted and non-posted
        columns, the arbiter with the credit pools and the scoreboard summary. The pools stay with the
        arbiter because the loop reads and writes them every cycle.
    * - east zone
-     - the two scoreboard macros side by side on the south edge with their own pin channel, the
-       re-issue register, the credit-update register and the egress registers next to the east pins.
-       The AHB slave and the counters sit in the north-east corner under the AHB pins.
+     - the two scoreboard macros side by side on the south edge, just east of the south row, with their
+       own pin channel, and 47.8 um of rows east of them for the re-issue register, the credit-update
+       register and the egress registers next to the east pins. The AHB slave and the counters sit in
+       the north-east corner under the AHB pins.
 
 Grant lanes. The two 64-bit lanes form a tree, not a chain. Each column ORs the selected window entries
 of its north and south queues, the four column results join at the arbiter, and from there the lanes run
 east to the egress registers, where the re-issue register joins lane 0. The lane selects come from the
-end of the loop, so placed timing decides whether the lanes need a register of their own. If they do, each
-column registers its result and the empty-queue latency grows by the one cycle that tlp_order Interface
-allows.
+end of the loop. Routed timing meets the period without a register of their own on the lanes.
 
 Pins. The west edge carries the ingress and credit return pins and the east edge the grant and credit
 update pins, both on M4 and spread over the height of the central channel. The north edge carries the
@@ -729,8 +793,8 @@ counts as taken when a strap covers it or keeps it out of use by spacing.
      - straps in the middle of the free gaps, VDD and VSS alternating
      - 0.544 um, one per period
 
-An M7 strap of 0.544 um with its spacing takes 11 of the 56 free tracks of a period, which is 20% and
-within the quarter. The dense M6 takes about a quarter of its tracks, so the channel's buses go on M4
+An M7 strap of 0.544 um with its spacing takes 10 of the 56 free tracks of a period. Over the routed
+block the 40 straps take 400 of the 2,240 free tracks, 17.9% and within the quarter. The dense M6 takes about a quarter of its tracks, so the channel's buses go on M4
 first. Each rail's feed points lie on its M7 straps at a 40 um pitch, with rows of them through both
 macro rows.
 
@@ -748,40 +812,41 @@ of clock path that launch and capture do not share), 75 ps of clock to Q and 25 
 ps. The 5% derate on the data path brings this to 1,038 ps of logic and wire. A loaded LVT stage takes 34
 to 41 ps at SS, so with 100 ps of wire the loop holds 22 to 27 stages. The arbiter is designed for 22.
 
-Flops at HEAD_DEPTH 2 (HEAD_DEPTH 3 changes the count by a few control bits):
+Flops. Synthesis at ``HEAD_DEPTH`` 2 keeps 10,107 registers, 8 fewer than at depth 3 (Run 01: first synthesis and the head window depth).
+The windows, staging buffers and bank input registers of the eight queues hold most of them, followed by
+the 41 counters, the ID tables and the scoreboard's summary and macro inputs.
+
+Instances. The plan counted 47,000 instances after placement, fill and taps aside. The placed block holds
+about 63,600. The plan left out the eight flop entries per queue that the bank read pipeline needs, about
+2,300 more flops than planned, each with its selection logic, and the registers that drive every macro
+input. The planned size is corrected to the placed figure, within the limit of 94,000. The clock tree and
+routing add about 8,400 hold buffers and bring the routed block to 73,142 instances without fill and taps.
+
+Clock tree. Each register file has a BUFx12 of its own in its pin channel, fed from the net above the
+nearest leaf driver, so that the macros are clocked about 110 ps ahead of the flops near them and their
+hold costs few buffers (Run 03: register file clock pins on the tree). The routed tree has the following figures
+(Run 06: rebuild with the scan port constraints):
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 70 30
 
-   * - Group
-     - Flops
-   * - windows and staging, 8 queues of 8 entries of 64 bits, with pointers and counts
-     - 4,350
-   * - queue macro input registers, 16 macros of 78 inputs
-     - 1,250
-   * - scoreboard macro inputs, re-issue register, summary of 32 records of 30 bits, group pointers and
-       wait counters
-     - 1,200
-   * - ID tables, 4 x 32 x 8 counters and 128 zero flags
-     - 1,150
-   * - counters, 41 of 32 bits, with their event registers
-     - 1,370
-   * - ingress and C registers, stamps, owed credits
-     - 370
-   * - pools and update register, arbiter state, egress registers
-     - 350
-   * - AHB slave, CTRL, crossings, reset synchronizer and region stages
-     - 220
-   * - total
-     - 10,260
+   * - Figure
+     - Value
+   * - clk_core mean latency at SS, at FF
+     - 224 ps, 134 ps
+   * - clk_core skew, at the port registers
+     - 30 ps, 16 ps
+   * - largest clock slew at TT
+     - 27 ps
+   * - setup slack at SS, hold slack at FF, functional mode
+     - +53 ps, +12 ps
+   * - hold buffers, of which drive scan inputs, register file inputs
+     - 8,407, 5,753, 146
 
-Area. 8,400 um2 of standard cells at floorplan and 3,950 um2 of macros, as derived under Floorplan.
-
-Instances. The architecture's 47,000 after placement (fill and taps aside, several thousand hold buffers
-on macro inputs included) grows by about 11,500 for the added flop entries (a flop and about four cells
-per bit) and 2,700 for the macro input registers, to about 61,000. The hold buffers rest on the macros'
-typical-only Liberty with 50 ps of hold and are an estimate.
+Estimates. The register files' Liberty is typical only, with about 50 ps of hold. Every figure that rests
+on it is an estimate: the macros' read and setup timing at SS and hold at FF, the hold buffers on their
+inputs, the slack of paths through them, and their power in the static drop.
 
 Pins. The west edge has 123 pins, the east edge 147 and the north edge 114, 384 in all. tlp_order
 Interface lists them.
@@ -789,45 +854,179 @@ Interface lists them.
 Verification
 ------------
 
-The ordering protocol is model-checked in Murphi before its RTL is written, in one model of the messages
-and one of the pipeline, cycle by cycle. A reference model in Python gives the expected grants. The
-self-checking testbench is written from this document and tlp_order Interface by someone other than the
-RTL's author, and its link-layer and switch-core models keep the rules stated here. Its runs are named by
+Protocol models
+~~~~~~~~~~~~~~~
+
+The ordering protocol was model-checked in Murphi before its RTL was written, in one model of the
+messages between the link layer, the block and the switch core, and one of the pipeline, clock by clock.
+``make model`` runs both and the reference model's self-test. Protocol models gives their rules, sizes
+and changed copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Model
+     - States
+     - Result
+     - Left out
+   * - message model
+     - 10,277,536
+     - no error
+     - the second VC, the UIO queues, CTRL changes, starvation, two grants in one cycle, a switch core
+       that withholds completion credit
+   * - pipeline model
+     - 1,568,387
+     - no error
+     - the second VC, the UIO completion queue, CTRL changes, ro on completions and ido on posted writes,
+       bucket collisions, bank reads in the ordering run (the storage run checks them alone), the
+       hold-back margin
+
+Both models scale the block down: three or two live headers, queues of one or two entries (14 in the
+storage run), one record per group, 3-bit stamps with a hold-back span of 2, and starvation after 3
+cycles. Each check was seen to fail once on a changed copy of its model.
+
+The models' writer had to settle these points, which the RTL follows:
+
+- where a header is stored while a bank read is in flight (see Queues)
+- starvation holds the queue until the starving record is granted, in-flight cycles included
+- lane, park and re-issue priorities move past the last one chosen, and entry 1 beside a parking entry 0
+  takes its lane at its queue's place in the rotation
+- the switch core may return data credit before the header credit of the same buffers, which is the
+  only way the models reach the re-issue bar's case
+- a posted write counts in the ID tables at stage C, since counted one stage later a head reads a zero
+  flag while the write is live
+- the hold-back threshold of half the stamp range less the link layer's posted credits, since one credit
+  less of margin lets a stamp hide an older posted write
+- the link-layer sending rule, since without it a stamp hides an older write, and holding completions
+  behind non-posted headers as well deadlocks them
+
+The models keep a record written a cycle before its selection, which is one cycle stronger than the
+macro needs, and the RTL keeps that rule too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Counterexample
+     - Fix and test that covers it
+   * - pipeline model: window entry 0 empty behind a bank read
+     - the one-cycle wait in the bank write-data registers (see Queues). The pipeline model checks the
+       equivalent rule that reserves the read's slot. The RTL assertion on window entry 0 holds in every
+       bench run, the workload run drains a posted backlog from the banks, and the latency run sends
+       completions and requests beside a posted backlog in the banks.
+   * - message model: hold-back span of 3 in place of 2 shows a stamp that hides an older write
+     - threshold of 1,792, holdback run
+   * - message model: a non-posted header sent past a posted header waiting for credit
+     - link-layer sending rule, kept by the bench's link-layer model in every run
+   * - pipeline model: no bar on a pool selected for re-issue drives it below zero
+     - the bar, park run with one header credit, a re-issue and an ro head in one cycle, RTL
+       assertions that no pool goes below zero
+   * - pipeline model: a record in flight selected again
+     - in-flight flag, park run with every group full and all records re-issued, RTL assertion that no
+       record is selected twice
+   * - pipeline model: entry 1 beside a parking entry 0 without passing it
+     - the pass check on entry 1, park run with entry 1 behind a parked posted write and ordering run
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/reference.py`` judges a trace of ingress beats, credit updates and grants at transaction level. It
+stamps each header as the block must and reports a forbidden pass, a completion or UIO entry out of
+order, a lost, duplicated or wrongly stamped grant, a grant less than 4 cycles after its beat, credit
+spent before an update taken at least 3 cycles earlier gave it, and misuse of the lanes. It does not judge
+link-layer credits, full-queue drops, saturation or CTRL changes within a trace. Its self-test passes 20
+traces.
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench is written from this document and tlp_order Interface by someone other than
+the RTL's author. Its link-layer and switch-core models keep the rules stated here, and its scoreboard
+judges every grant, credit return and register read. Sign-off runs it twelve times, selected by
 ``+test=``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 24 76
 
    * - Run
-     - Checks
+     - Phases
    * - workload
-     - sustained rate in and out, activity for power, a VC0-posted-only phase of 2 grants per cycle from
-       one queue
+     - mixed traffic with ordering holds, steady traffic at 2 in and 2 out per cycle, a VC0 posted
+       backlog of 100 drained from the banks at 2 grants per cycle
    * - latency
-     - empty-queue latency, alone and with posted writes and completions mixed
+     - one header into each empty queue, two in one beat, posted writes and completions into empty
+       queues, completions and requests beside a posted backlog in the banks
    * - ordering
-     - every rule of the table, entry 1 with entry 0 granted and with entry 0 parking
+     - every row of the ordering table for both VCs, with the enables set and cleared
    * - park
-     - parking, one park per cycle, re-issue timing, in-flight marking, starvation
+     - parking and passing by ro and ido, a non-posted park, completions against a parked write, a large
+       write with a small one behind, one header credit with a re-issue and an ro head, park candidates
+       of all four groups, a full group, starvation, park_en clear, every record slot, entry 1 against
+       parked and re-issued writes
    * - credit
-     - pools, spends, reservations, updates in the grant cycle, saturation, credit returns
+     - completions without header credit, updates in grant cycles, two entries against one header or
+       the data of one, header and data saturation, err_clear, data credit at and around every need
    * - holdback
-     - a held non-posted pool over more than 4,096 posted stamps, the hold-back threshold, release
+     - a VC0 non-posted pool held while 4,096 posted stamps pass, the posted span driven to the
+       hold-back by chained parked writes
    * - regs
-     - every register, response and meeting case of the AHB slave
+     - reset values, CTRL patterns, error responses, every counter against known traffic, hold counters
+       of every queue, STATUS with a parked record, counter clear, ERROR and err_clear
    * - resets
-     - each reset alone and both together at minimum length, mid-traffic, in each cycle of a read,
-       and an access in the first cycle after each reset
+     - both resets at minimum length, each alone and both together in traffic, hresetn and rst_core_n in
+       each cycle of a counter read, updates offered while ``egr_cu_ready`` is low and at once after reset
+   * - resets, random start state
+     - the same with every register started at a random value
    * - faults
-     - reserved types, full queues, protocol errors at the ports
+     - reserved types among good headers, a full non-posted queue, every queue filled to 128 from an odd
+       count with two more offered
+   * - random, seeds 1 and 2
+     - twelve phases of random traffic, pools, CTRL values and a core reset
 
-RTL assertions check that window entry 0 is valid whenever a queue holds an entry, that no pool goes
-below zero, that the scoreboard takes at most one write per cycle and that no record is selected twice.
+All twelve runs pass, and they measure the rate and the empty-queue latency that this document states. RTL assertions check, among others, that window entry 0
+is valid whenever a queue holds an entry, that no pool goes below zero, that the scoreboard takes at most
+one write per cycle and that no record is selected twice.
+
+Sign-off's checks on this bench catch 30 of 30 mutants over all modules and 18 of 20 in the control
+logic. The runs cover 99.7% of the RTL's lines and 99.5% of its branches. The only lines left over start a
+request that waited in the slave for the previous acknowledge to fall (rtl/tlp_ahb_slave.sv, lines 110
+and 111), which no run reaches.
+
+Own scripts
+~~~~~~~~~~~
+
+Each script below was seen to fail once on a bad input kept in tests/cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Check and result
+   * - scan shift simulation
+     - shifts 512 bits through the 8 chains of the placed or routed netlist and checks them at the
+       outputs. All 8 pass: chains 0 to 6 of 1,436 or 1,437 clk_core flops and chain 7 of 54 hclk
+       flops.
+   * - four-state reset simulation
+     - starts the netlist from unknown values, applies both resets at minimum length and checks that no
+       control output is unknown for 400 clk_core cycles after. It passes.
+   * - floorplan and settings check
+     - outline, macro rows and keep-outs, pins, layers, the reserved M7 stripes (1,144 of 3,384 tracks),
+       scan flops, scan enable tree and chain balance on the placed design. Every check passes except
+       the feed points, whose sources the sign-off configuration does not give yet.
+   * - M7 strap share
+     - the share of free M7 tracks that the straps take, at most a quarter (see Stack and power grid)
+   * - shapes above M7
+     - no GDS shape on V7, M8, V8, M9 or V9. The routed GDS has none.
+   * - SLVT share
+     - the SLVT share of the instances against its limit (see Scan and clock gating). The routed block
+       has 1.6%.
 
 Figures at RTL freeze
 ---------------------
 
-The outline is fixed at RTL freeze from the synthesized area by the rule under Floorplan. The
-synthesized cell area, flop and instance counts and the frozen outline are recorded here then, and they
-replace the estimates above as the basis of the sign-off limits.
+Synthesis of the RTL at commit a39503b and ``HEAD_DEPTH`` 2 gives 58,258 cells and 12,066.7 um2 with the
+macros, at an estimated slack of 0 ps. The outline under Floorplan follows from it by the floorplan
+script's rule.

@@ -10,7 +10,11 @@ read_lef $platform/lef/fakeregfile_32x46.lef
 read_def $::env(LAYOUT_DEF)
 
 # Show cells, register files and pins without the supply straps
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+    set width $::env(LAYOUT_PICTURE_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(LAYOUT_PICTURE)
