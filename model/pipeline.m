@@ -34,6 +34,10 @@ type
   Class: enum { POSTED, NONPOSTED, COMPLETION, UIO_REQUEST };
   Run: enum { ORDERING_RUN, STORAGE_RUN };
 
+  -- A header in stage Q goes straight to the flops, waits one cycle in the
+  -- bank write data registers, or goes to a bank.
+  Route: enum { TO_FLOPS, TO_DELAY, TO_BANK };
+
   -- The switch core may free data buffers before it frees the header.
   Give: enum { NO_UPDATE, FULL_UPDATE, DATA_UPDATE };
 
@@ -66,12 +70,13 @@ type
 
   -- UIO entries carry no ordering, so only their counts are kept. Each flop
   -- slot is present (0) or waits for bank read data: 2 while the read
-  -- address is registered, 1 while the macro output is valid.
+  -- address is registered, 1 while the macro output is valid. A header that
+  -- waits in the bank write data registers holds its slot as 3.
   Store: record
     count: Count;
     entry: array [0..1] of Tag;
     slots: 0..FLOPS;
-    pending: array [0..FLOPS-1] of 0..2;
+    pending: array [0..FLOPS-1] of 0..3;
   end;
 
   Group: record
@@ -269,17 +274,23 @@ begin
   return store[c].pending[i] = 0;
 end;
 
-function in_flight(c: Class): 0..FLOPS;
+-- Count the flop slots that wait in one step, 1 to 3 as in Store.
+function waiting(c: Class; step: 1..3): 0..FLOPS;
 var
   n: 0..FLOPS;
 begin
   n := 0;
   for j: 0..FLOPS-1 do
     if j < store[c].slots then
-      if store[c].pending[j] != 0 then n := n + 1; end;
+      if store[c].pending[j] = step then n := n + 1; end;
     end;
   end;
   return n;
+end;
+
+function in_flight(c: Class): 0..FLOPS;
+begin
+  return waiting(c, 1) + waiting(c, 2);
 end;
 
 function window_data(c: Class; i: 0..1): Data;
@@ -471,8 +482,9 @@ begin
   group[c].wait := 0;
 end;
 
--- Write a classified header into the flop part or behind the banks
-procedure enqueue(s: Slot; to_flops: boolean);
+-- Write a classified header into the flop part, after a wait in the bank
+-- write data registers if asked, or behind the banks
+procedure enqueue(s: Slot; to_flops: boolean; delayed: boolean);
 var
   c: Class;
 begin
@@ -487,7 +499,11 @@ begin
     if store[c].count != store[c].slots then
       error "flop write behind an entry in a bank";
     end;
-    store[c].pending[store[c].slots] := 0;
+    if delayed then
+      store[c].pending[store[c].slots] := 3;
+    else
+      store[c].pending[store[c].slots] := 0;
+    end;
     store[c].slots := store[c].slots + 1;
   end;
   store[c].count := store[c].count + 1;
@@ -640,10 +656,11 @@ ruleset k0: Kind; k1: Kind; give: Give do
     hold: boolean;
     out: 0..RETURN_LIMIT;
     reg_slots: array [Class] of 0..FLOPS;
-    reg_flight: array [Class] of 0..FLOPS;
+    reg_fetched: array [Class] of 0..FLOPS;
+    reg_delayed: array [Class] of 0..FLOPS;
     reg_bank: array [Class] of Count;
-    written: array [Class] of 0..2;
-    to_bank: array [Class] of boolean;
+    arriving: array [Class] of 0..2;
+    route: array [Class] of Route;
     zero_next: array [Bucket] of boolean;
     fetch: 0..2;
     granted_any: boolean;
@@ -656,10 +673,10 @@ ruleset k0: Kind; k1: Kind; give: Give do
     hold := held_back();
     for q: Class do
       reg_slots[q] := store[q].slots;
-      reg_flight[q] := in_flight(q);
+      reg_fetched[q] := waiting(q, 2);
+      reg_delayed[q] := waiting(q, 3);
       reg_bank[q] := bank_count(q);
-      written[q] := 0;
-      to_bank[q] := false;
+      arriving[q] := 0;
       grant_count[q] := 0;
       spend[q].header := 0;
       spend[q].data := 0;
@@ -827,7 +844,9 @@ ruleset k0: Kind; k1: Kind; give: Give do
     for q: Class do
       for j: 0..FLOPS-1 do
         if j < store[q].slots then
-          if store[q].pending[j] > 0 then
+          if store[q].pending[j] = 3 then
+            store[q].pending[j] := 0;
+          elsif store[q].pending[j] > 0 then
             store[q].pending[j] := store[q].pending[j] - 1;
           end;
         end;
@@ -850,17 +869,29 @@ ruleset k0: Kind; k1: Kind; give: Give do
       end;
     end;
 
+    -- Route the stage Q headers of each queue together
+    for l: 0..1 do
+      if c_stage[l].kind != NO_HEADER then
+        c := kind_class(c_stage[l].kind);
+        arriving[c] := arriving[c] + 1;
+      end;
+    end;
+    for q: Class do
+      route[q] := TO_BANK;
+      if reg_bank[q] = 0 & reg_slots[q] + arriving[q] <= FLOPS then
+        if reg_fetched[q] = 0 & reg_delayed[q] = 0 then
+          route[q] := TO_FLOPS;
+        else
+          route[q] := TO_DELAY;
+        end;
+      end;
+    end;
+
     -- Write stage Q into the queues
     for l: 0..1 do
       if c_stage[l].kind != NO_HEADER then
         c := kind_class(c_stage[l].kind);
-        if reg_bank[c] = 0 & !to_bank[c] & reg_slots[c] + written[c] < FLOPS then
-          enqueue(c_stage[l], true);
-          written[c] := written[c] + 1;
-        else
-          enqueue(c_stage[l], false);
-          to_bank[c] := true;
-        end;
+        enqueue(c_stage[l], route[c] != TO_BANK, route[c] = TO_DELAY);
       end;
     end;
 
@@ -1147,16 +1178,16 @@ begin
   return n = depth(q);
 end;
 
-function written_behind_read(q: Class): boolean;
+function delayed_behind_read(q: Class): boolean;
 var
   seen: boolean;
 begin
   seen := false;
   for j: 0..FLOPS-1 do
     if j < store[q].slots then
-      if store[q].pending[j] != 0 then
+      if store[q].pending[j] = 1 | store[q].pending[j] = 2 then
         seen := true;
-      elsif seen then
+      elsif store[q].pending[j] = 3 & seen then
         return true;
       end;
     end;
@@ -1207,8 +1238,8 @@ cover "a UIO entry is read from a bank"
 cover "a bank read is in flight behind a full window"
   in_window(UIO_REQUEST, 1) & in_flight(UIO_REQUEST) = 4;
 
-cover "a header is written behind a bank read"
-  written_behind_read(UIO_REQUEST);
+cover "a header waits in the write data registers behind a bank read"
+  delayed_behind_read(UIO_REQUEST);
 
 cover "a posted write parks"
   group[POSTED].count > 0;
