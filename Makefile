@@ -14,7 +14,7 @@ FINAL_DEF = $(FLOW_WORK)/tlp_order_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
-.PHONY: all ci check-design check-early check-floorplan check-cases check-layout model signoff clean
+.PHONY: all ci check-reference check-design check-early check-floorplan check-cases check-layout model signoff clean
 
 all: place
 
@@ -36,7 +36,7 @@ check-cases: platform
 	$(PYTHON) tests/expect_failures.py
 
 # Continuous integration, the README's test command
-ci: check-cases check-design place equivalence check-early check-floorplan
+ci: check-cases check-design check-reference place equivalence check-early check-floorplan
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(DFT_DIR)/scan_netlist.v
 	$(MAKE) --no-print-directory reset-sim
 
@@ -71,3 +71,18 @@ clean:
 runs/layout.png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$@ \
 		LAYOUT_PICTURE_WIDTH=640 openroad -exit -no_init -no_splash flow/picture.tcl
+
+# Workload trace of the testbench judged by the reference model
+REFERENCE_DIR = $(BUILD)/reference
+BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + ["rtl/models/ICGx1_ASAP7_75t_L.sv", "rtl/models/fakeregfile_64x64.sv", "rtl/models/fakeregfile_32x46.sv"] + d["bench"]["files"]))')
+
+$(REFERENCE_DIR)/obj/bench: design.json $(BENCH_SOURCES)
+	mkdir -p $(REFERENCE_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 --top-module tlp_order_tb -Mdir $(REFERENCE_DIR)/obj -o bench \
+		$(BENCH_SOURCES) > $(REFERENCE_DIR)/build.log 2>&1
+
+check-reference: $(REFERENCE_DIR)/obj/bench
+	$(REFERENCE_DIR)/obj/bench +test=workload +trace +period_ns=1.25 > $(REFERENCE_DIR)/workload.log
+	grep -q "^BENCH PASS" $(REFERENCE_DIR)/workload.log
+	sed -n 's/^TRACE //p' $(REFERENCE_DIR)/workload.log > $(REFERENCE_DIR)/workload.trace
+	$(PYTHON) model/reference.py $(REFERENCE_DIR)/workload.trace --drained

@@ -224,7 +224,10 @@ def check_trace(events, drained=False, **options):
     reference = Reference(**options)
     for event in events:
         kind, cycle = event[0], event[1]
-        if kind == "ingress":
+        # Start afresh after a core reset, which discards every queued header and credit
+        if kind == "reset":
+            reference = Reference(**options)
+        elif kind == "ingress":
             reference.ingress(cycle, event[2], event[3])
         elif kind == "grant":
             reference.grant(cycle, event[2], event[3])
@@ -236,8 +239,8 @@ def check_trace(events, drained=False, **options):
 
 
 def read_trace(path):
-    """Read lines of I cycle lane descriptor, G cycle lane entry, U cycle pool headers data."""
-    names = {"I": "ingress", "G": "grant", "U": "update"}
+    """Read lines of I cycle lane descriptor, G cycle lane entry, U cycle pool headers data, R cycle."""
+    names = {"I": "ingress", "G": "grant", "U": "update", "R": "reset"}
     events = []
     with open(path) as trace:
         for line in trace:
@@ -245,7 +248,9 @@ def read_trace(path):
             if not words:
                 continue
             kind = names[words[0]]
-            if kind == "update":
+            if kind == "reset":
+                events.append((kind, int(words[1])))
+            elif kind == "update":
                 events.append((kind, int(words[1]), int(words[2]), int(words[3]), int(words[4])))
             else:
                 events.append((kind, int(words[1]), int(words[2]), int(words[3], 16)))

@@ -47,3 +47,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "AHB-Lite lets a slave ignore burst and protection attributes, and IDLE/BUSY against NONSEQ/SEQ is told by htrans[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "CTRL holds five bits, and every other register is read-only"
+
+# Crossings between hclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.ctrl", "u_ahb_slave.read_req", "u_core_regs.read_ack", "u_reset_sync.pipe[9]"]
+reason = "each CTRL bit, the read request and acknowledge, and the core reset state seen by the bus side go through their own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.u_sync.stage"]
+modes = ["func"]
+reason = "the asynchronous core reset enters only its three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.read_addr"]
+to = ["u_core_regs.addr_core"]
+reason = "the bus side holds the address while read_req is high, and the core loads it only after the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.read_data"]
+to = ["u_ahb_slave.hrdata"]
+reason = "the core loads the read data with the acknowledge and holds it while the acknowledge is high, and the bus side takes it only after the synchronized acknowledge is seen"
