@@ -18,9 +18,9 @@ LAYOUT_SCRIPT = openroad -python -exit
 
 all: place
 
-# Sources, bench, mutants and coverage
+# Sources, bench, coverage and mutants
 check-design:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # Constraints and taps on the placed design
 check-early: $(PLACED_DEF)

@@ -1027,6 +1027,24 @@ Each script below was seen to fail once on a bad input kept in tests/cases.
 Figures at RTL freeze
 ---------------------
 
-Synthesis of the RTL at commit a39503b and ``HEAD_DEPTH`` 2 gives 58,258 cells and 12,066.7 um2 with the
-macros, at an estimated slack of 0 ps. The outline under Floorplan follows from it by the floorplan
-script's rule.
+The RTL is frozen at commit 62e5b7d, the last commit that changed it. From here an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure at freeze
+     - Value
+   * - synthesized cells, ``HEAD_DEPTH`` 2
+     - 58,258
+   * - synthesized standard-cell area
+     - 8,117.1 um2
+   * - the same with each flop at its scan flop's area
+     - 8,969.5 um2
+   * - macro area
+     - 3,949.6 um2
+   * - core at 46% and 1.6:1, width by height
+     - 213.138 by 133.380 um, 28,428 um2
+   * - die, width by height
+     - 216.594 by 135.540 um, 29,357 um2
