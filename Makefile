@@ -61,8 +61,10 @@ check-layout: $(FINAL_DEF)
 	$(MAKE) --no-print-directory reset-sim
 
 # Whole sign-off from a clean checkout
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: final check-layout
-	signoff run $(CONFIG) --out $(BUILD)/signoff/tlp_order
+	signoff run $(CONFIG) --out $(BUILD)/signoff/tlp_order $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/dft $(BUILD)/platform $(BUILD)/signoff*
