@@ -6,3 +6,4 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 05_clean_route,a39503b+,final,0.076,0.000,0.011,24,0,14351,sign-off timing: slack clocks electrical sdc pass; constrained and exceptions fail on the scan ports of func.sdc
 06_scan_ports,a39503b+,final,0.053,0.000,0.012,22,0,14366,full rebuild with scan port budgets in func.sdc and scan_out_driver_N names; sign-off slack clocks electrical sdc constrained exceptions all pass
 07_first_signoff,c005938,signoff,0.053,0.000,0.012,22,0,14242,whole sign-off: 23 pass; structure and crossings listed after; gatesim and mutants pass on the committed bench; IR 5.64% VDD and 5.50% VSS open
+08_clean_signoff,f344472,signoff,0.053,0.000,0.012,22,0,14242,make signoff from a clean clone: SIGNOFF OPEN, 27 pass, only ir open (pending)
