@@ -39,7 +39,8 @@ def main():
 
     # Count the tracks that a strap or its spacing takes
     # A track counts as taken when a wire of minimum width on it would touch a strap or break its spacing.
-    reach = layer.getWidth() // 2 + layer.getSpacing()
+    # A wide strap asks more spacing than the layer's minimum, so the spacing is looked up by the strap's width.
+    half_width = layer.getWidth() // 2
     taken = set()
     in_reserve = set()
     for net in block.getNets():
@@ -56,6 +57,7 @@ def main():
                 if span < 2 * (high - low):
                     continue
                 straps += 1
+                reach = half_width + max(layer.getSpacing(), layer.getSpacing(high - low, span))
                 net_taken |= covered_tracks(tracks, [(low - reach + 1, high + reach - 1)])
         if straps:
             print(f"{net.getName()}: {straps} {LAYER} straps on {len(net_taken)} tracks", flush=True)

@@ -17,7 +17,7 @@ CASES = [
      1, "FAIL outline: 40.00 x 40.00 um"),
     ("wide M7 straps", ["openroad", "-python", "-exit", "scripts/m7_strap_share.py",
                         "--def", "tests/cases/m7_straps_wide.def", "--config", "flow/config.mk"],
-     1, "46.4% against a limit of 25%"),
+     1, "50.0% against a limit of 25%"),
     ("shape on M8", [PYTHON_EXE, "scripts/check_gds_layers.py", "--gds", "tests/cases/gds_above_m7.txt",
                      "--layer-map", LAYER_MAP],
      1, "FAIL, 1 shapes above M7"),
