@@ -783,19 +783,22 @@ counts as taken when a strap covers it or keeps it out of use by spacing.
    * - M5
      - vertical
      - straps down to the followpins, and over the macros to their M4 supply pins
-     - 0.12 um, 5.4 um per rail, 2.4 um over the macros
+     - 0.408 um at 5.4 um per rail in the core, 0.12 um at 1.2 um over the macros
    * - M6
      - horizontal
      - straps
-     - 0.288 um, 2.7 um per rail
+     - 2.7 um per rail, 0.544 um over the macro rows, 0.288 um in the channel
    * - M7
      - vertical
      - straps in the middle of the free gaps, VDD and VSS alternating
      - 0.544 um, one per period
 
-An M7 strap of 0.544 um with its spacing takes 10 of the 56 free tracks of a period. Over the routed
-block the 40 straps take 400 of the 2,240 free tracks, 17.9% and within the quarter. The dense M6 takes about a quarter of its tracks, so the channel's buses go on M4
-first. Each rail's feed points lie on its M7 straps at a 40 um pitch, with rows of them through both
+An M7 strap of 0.544 um, with the 72 nm that the technology asks beside a wide wire, takes 11 of the 56
+free tracks of a period. Over the routed block the 40 straps take 440 of the 2,240 free tracks, 19.6% and
+within the quarter. A second, narrow strap in each gap would bring this to 28.6%, so one strap a gap is
+all that M7 can carry (Run 11: grid within the quarter). The vias between M6 and M7 use a cut pitch of
+80 nm, which gives 49 cuts at a wide crossing. The wide M6 over the macro rows carries the current of the
+feed rows into the banks, and the channel keeps the narrow M6 so that its buses have room. Each rail's feed points lie on its M7 straps at a 40 um pitch, with rows of them through both
 macro rows.
 
 Static drop must stay within 3% per rail, which is 21 mV at 0.7 V, at the workload's power. The 16
@@ -803,6 +806,12 @@ fakeregfile_64x64 draw 2 mW each and the 2 fakeregfile_32x46 1.2 mW each, 34.4 m
 adds about 10 mW. That is 63 mA per rail, so the grid from the feed points to the cells must stay below
 about 0.33 ohm on average. The macros alone draw 49 mA, which is why feed rows run through both macro
 rows.
+
+Sign-off computes the drop at a higher power than this. It takes the register files' own Liberty
+internal power, 79.8 mW for the 18 placeholder models, and adds the 34.4 mW above to it, so the macros
+count 114.2 mW and the block 129 mW. At that power the routed grid drops 25.8 mV (3.69%) on VDD and 25.5
+mV (3.64%) on VSS (Run 11). Scaled to the power stated here, the drop is an estimated 1.4% to 2.3% a rail.
+Both figures rest on the register files' typical-only models and are estimates.
 
 Budgets
 -------

@@ -7,3 +7,6 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 06_scan_ports,a39503b+,final,0.053,0.000,0.012,22,0,14366,full rebuild with scan port budgets in func.sdc and scan_out_driver_N names; sign-off slack clocks electrical sdc constrained exceptions all pass
 07_first_signoff,c005938,signoff,0.053,0.000,0.012,22,0,14242,whole sign-off: 23 pass; structure and crossings listed after; gatesim and mutants pass on the committed bench; IR 5.64% VDD and 5.50% VSS open
 08_clean_signoff,f344472,signoff,0.053,0.000,0.012,22,0,14242,make signoff from a clean clone: SIGNOFF OPEN, 27 pass, only ir open (pending)
+09_grid_rows,working tree on 8adb05e,final,0.102,0.000,0.010,17,0,14365,wide M6 over the register file rows; V6 cuts at 80 nm; bank M5 at 1.2 um; M7 pair straps; IR 3.81% VDD and 3.81% VSS (was 5.64% and 5.50%); grid routing drc pass
+10_wide_m5,working tree on f344472,final,0.025,0.000,,21,0,14430,core M5 straps 0.408 um; IR 3.57% VDD and 3.50% VSS; M7 pair takes 28.6% of the free tracks with the 72 nm spacing; slack run stopped
+11_grid_quarter,working tree on f344472,signoff,0.094,0.000,0.011,21,0,14407,M7 pair companions removed (19.6% with the 72 nm spacing); IR 3.69% VDD and 3.64% VSS; power grid routing drc slack pass; est. 1.4 to 2.3% at the specification's power
