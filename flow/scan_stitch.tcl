@@ -161,8 +161,21 @@ foreach chain $chains {
 }
 set chains $fixed_chains
 
+# Pick the buffer cell in the flops' threshold flavour
+regexp {_ASAP7_75t_([A-Z]+)$} [[[lindex $flops 0] getMaster] getName] -> flavour
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_$flavour]
+set small_buffer_master [$db findMaster BUFx2_ASAP7_75t_$flavour]
+
+# Place a new cell at a point
+proc place_at { inst x y } {
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+}
+
 # Find the net that an input port drives, past a port buffer
-proc port_net { block name } {
+# A scan input drives nothing before stitching, so the flow's port buffering passes it by. A buffer is added
+# at the pin here, because sign-off wants a buffer between every switching port and the logic.
+proc port_net { block name {chain 0} {small_buffer_master NULL} } {
   set port [$block findBTerm $name]
   if { $port == "NULL" } {
     error "scan_stitch: the design has no port $name"
@@ -179,18 +192,16 @@ proc port_net { block name } {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
-}
-
-# Pick the buffer cell in the flops' threshold flavour
-regexp {_ASAP7_75t_([A-Z]+)$} [[[lindex $flops 0] getMaster] getName] -> flavour
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_$flavour]
-set small_buffer_master [$db findMaster BUFx2_ASAP7_75t_$flavour]
-
-# Place a new cell at a point
-proc place_at { inst x y } {
-  $inst setLocation [expr { int($x) }] [expr { int($y) }]
-  $inst setPlacementStatus PLACED
+  if { [llength $loads] != 0 } {
+    return $net
+  }
+  set buffer [odb::dbInst_create $block $small_buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin [$port getBBox]
+  place_at $buffer [$pin xMin] [$pin yMin]
+  return $buffered
 }
 
 # Drive a scan output from the end of its chain
@@ -249,7 +260,7 @@ foreach chain $chains {
   if { [llength $chain] == 0 } {
     error "scan_stitch: chain $chain_index is empty"
   }
-  set previous [port_net $block "scan_in\[$chain_index\]"]
+  set previous [port_net $block "scan_in\[$chain_index\]" $chain_index $small_buffer_master]
   foreach inst $chain {
     set scan_input [$inst findITerm SI]
     if { [$scan_input getNet] != "NULL" } {
