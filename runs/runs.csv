@@ -10,3 +10,4 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 09_grid_rows,working tree on 8adb05e,final,0.102,0.000,0.010,17,0,14365,wide M6 over the register file rows; V6 cuts at 80 nm; bank M5 at 1.2 um; M7 pair straps; IR 3.81% VDD and 3.81% VSS (was 5.64% and 5.50%); grid routing drc pass
 10_wide_m5,working tree on f344472,final,0.025,0.000,,21,0,14430,core M5 straps 0.408 um; IR 3.57% VDD and 3.50% VSS; M7 pair takes 28.6% of the free tracks with the 72 nm spacing; slack run stopped
 11_grid_quarter,working tree on f344472,signoff,0.094,0.000,0.011,21,0,14407,M7 pair companions removed (19.6% with the 72 nm spacing); IR 3.69% VDD and 3.64% VSS; power grid routing drc slack pass; est. 1.4 to 2.3% at the specification's power
+12_release_signoff,c60e38e,signoff,0.045,0.000,0.012,21,0,14254,make signoff from a clean clone after the grid change and scan input buffers: SIGNOFF OPEN, 27 pass, IR 3.69% and 3.64% open (pending)
