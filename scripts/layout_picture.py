@@ -77,6 +77,8 @@ STRIPE = (0, 150, 170)
 STRAP = (190, 0, 0)
 PIN = (0, 0, 0)
 TEXT = (20, 20, 20)
+CHANGED = (230, 0, 230)
+UNCHANGED = (200, 206, 216)
 
 # Font of 5 by 7 dots, one byte a row, bit 4 leftmost
 FONT = {
@@ -650,8 +652,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--out", required=True, help="PNG to write")
-    parser.add_argument("--color-by", dest="color_by", choices=["kind", "unit"], default="kind",
-                        help="colour cells by kind or by the unit that they serve")
+    parser.add_argument("--color-by", dest="color_by", choices=["kind", "unit", "change"], default="kind",
+                        help="colour cells by kind, by the unit that they serve, or by whether an ECO added them")
+    parser.add_argument("--changes", help="an ECO's change list, whose added cells --color-by change marks")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("make_args", nargs="*", help="VAR=VALUE settings that the flow gets on make's command line")
     args = parser.parse_args()
@@ -698,6 +701,30 @@ def main():
                   for label, name in enumerate(names)]
         legend.append((f"unlabelled {left}", UNLABELLED_COLOUR))
         title = f"{block.getName()} cells by unit"
+    elif args.color_by == "change":
+        if not args.changes or not os.path.isfile(args.changes):
+            stop("--color-by change needs the ECO's change list (--changes)")
+        added = set()
+        with open(args.changes) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 3 and words[0] == "added" and not words[2].startswith("FILLER"):
+                    added.add(words[1].replace("\\", ""))
+        marked = 0
+        for cell in cells:
+            if cell.kind == "macro":
+                cell.colour = MACRO
+            elif cell.name.replace("\\", "") in added:
+                cell.colour = CHANGED
+                cell.kind = "changed"
+                marked += 1
+            else:
+                cell.colour = UNCHANGED
+        if marked != len(added):
+            stop(f"{len(added)} cells are added in {args.changes}, {marked} of them found in the layout")
+        print(f"change: {marked} added cells marked", flush=True)
+        legend = [(f"added by the ECO {marked}", CHANGED), (f"unchanged {len(standard) - marked}", UNCHANGED)]
+        title = f"{block.getName()} cells that the ECO added"
     else:
         colours = {kind: colour for kind, name, colour in KINDS}
         for cell in cells:
@@ -717,7 +744,7 @@ def main():
         sys.exit(1)
 
     # Draw and write the picture
-    on_top = {"clock", "hold"} if args.color_by == "kind" else set()
+    on_top = {"clock", "hold"} if args.color_by == "kind" else {"changed"} if args.color_by == "change" else set()
     canvas = draw(args, block, cells, macros, taps, legend, title, on_top)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     canvas.write_png(args.out)
