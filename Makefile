@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/views.mk
 include tools/dft.mk
 include tools/eco.mk
+include tools/eco_timing.mk
 include tools/equivalence.mk
 include tools/formal.mk
 
@@ -18,7 +19,8 @@ FINAL_DEF = $(FLOW_WORK)/tlp_order_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
-.PHONY: all ci check-reference check-design check-early check-floorplan check-cases check-layout model signoff release clean
+.PHONY: all eco-sources ci check-reference check-design check-early check-floorplan check-cases check-layout model signoff \
+	signoff-1.0 release release-1.0 eco check-design-1.1 check-layout-1.1 views-1.1 check-views-1.1 clean
 
 all: place
 
@@ -65,15 +67,76 @@ check-layout: $(FINAL_DEF)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim
 
-# Whole sign-off from a clean checkout, with the hand-off views of the same layout
+# Whole sign-off of release 1.0 from a clean checkout, with the hand-off views of the same layout
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: final check-layout views check-views
+signoff-1.0: final check-layout views check-views
 	signoff run $(CONFIG) --out $(BUILD)/signoff/tlp_order $(SIGNOFF_ARGS)
+
+# Release bars on release 1.0's build that make signoff-1.0 judged
+release-1.0:
+	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
+
+# Release 1.1: the functional change as patches on a copy of the frozen RTL and bench
+# The frozen sources stay as they are, so that make still rebuilds release 1.0's layout, which the ECO starts from.
+ECO_BUILD = $(BUILD)/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN = $(ECO_SRC)/design.json
+
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard rtl/models/*.sv) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco-sources: $$patch"; \
+		patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $@
+
+include tools/eco_1_1.mk
+
+# Release 1.1: the patched layout, its own checks and its whole sign-off
+CONFIG_1_1 = signoff/tlp_order_1_1.toml
+ECO_DFT = $(ECO_BUILD)/dft
+
+eco: eco-final
+
+# Sources, bench, coverage and mutants of the changed RTL
+check-design-1.1: $(ECO_DESIGN)
+	signoff run $(CONFIG_1_1) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_1_1
+
+# Own checks on the patched layout, and the functional patch against the resynthesised netlist
+check-layout-1.1: eco-final
+	$(LAYOUT_SCRIPT) scripts/check_floorplan.py --stage detailed --def $(ECO_FINAL_DEF) --config flow/config.mk \
+		--signoff signoff/tlp_order.sources.toml
+	$(LAYOUT_SCRIPT) scripts/m7_strap_share.py --def $(ECO_FINAL_DEF) --config flow/config.mk
+	$(LAYOUT_SCRIPT) scripts/slvt_share.py --def $(ECO_FINAL_DEF) --config flow/config.mk
+	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(ECO_RESULTS)/6_final.gds --layer-map $(PLATFORM_COPY)/KLayout/asap7.lyt
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_LOG=$(ECO_DFT)/scan_sim.log
+	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(ECO_RESULTS)/6_final.v RESET_LOG=$(ECO_DFT)/reset_sim.log
+	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(ECO_SYNTH_NETLIST) RESET_LOG=$(ECO_DFT)/reset_sim_synth.log
+	$(MAKE) --no-print-directory eco-verify eco-verify-bad
+
+# Hand-off views of the patched layout, and their models against the block
+ECO_VIEWS = FLOW_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_BUILD)/handoff VIEWS_WORK=$(ECO_BUILD)/handoff_work \
+	PIN_ORDER=$(PIN_ORDER)
+
+views-1.1: eco-final
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+check-views-1.1: views-1.1
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
+
+# Whole sign-off of release 1.1, the current release
+signoff: eco-final check-layout-1.1 views-1.1 check-views-1.1
+	signoff run $(CONFIG_1_1) --out $(BUILD)/signoff/tlp_order_1_1 $(SIGNOFF_ARGS)
 
 # Release bars on the build that make signoff judged, with nothing pending
 release:
-	signoff run $(CONFIG) --release --out $(BUILD)/signoff/release
+	signoff run $(CONFIG_1_1) --release --out $(BUILD)/signoff/release_1_1
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/dft $(BUILD)/platform $(BUILD)/signoff*
