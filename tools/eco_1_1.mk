@@ -35,7 +35,11 @@ ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nld
 # Synthesis of the changed RTL with release 1.0's script and settings
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) tools/synth.tcl flow/constraints/func.sdc $(PLATFORM_COPY)/STACK
+ECO_RTL_COPY = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_RTL_COPY): $(ECO_STAMP) ;
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(ECO_RTL_COPY) tools/synth.tcl flow/constraints/func.sdc $(PLATFORM_COPY)/STACK
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["files"]))' > $(ECO_SYNTH_DIR)/files.txt
 	gatesyn tools/synth.tcl $(ECO_SYNTH_DIR)/files.txt $@ $(ECO_SYNTH_DIR)/stages $(PLATFORM_COPY) flow/constraints/func.sdc \
