@@ -20,7 +20,7 @@ FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
 .PHONY: all eco-sources ci check-reference check-design check-early check-floorplan check-cases check-layout model signoff \
-	signoff-1.0 release release-1.0 eco check-design-1.1 check-layout-1.1 views-1.1 check-views-1.1 clean
+	signoff-1.0 release release-1.0 eco check-design-1.1 check-layout-1.1 views-1.1 check-views-1.1 eco-mutants eco-bench-1-0-fails clean
 
 all: place
 
@@ -83,18 +83,25 @@ ECO_BUILD = $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN = $(ECO_SRC)/design.json
+ECO_STAMP = $(ECO_BUILD)/sources.stamp
 
-eco-sources: $(ECO_DESIGN)
+eco-sources: $(ECO_STAMP)
 
-$(ECO_DESIGN): design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard rtl/models/*.sv) scripts/eco_design.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+$(ECO_DESIGN): $(ECO_STAMP) ;
+
+# The copy is refreshed by content, so that a bench change leaves the RTL's dates, and synthesis, alone.
+$(ECO_STAMP): design.json $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard rtl/models/*.sv) scripts/eco_design.py
+	rm -rf $(ECO_BUILD)/staging
+	mkdir -p $(ECO_BUILD)/staging $(ECO_SRC)
+	cp -r rtl tb $(ECO_BUILD)/staging/
 	for patch in $(ECO_PATCHES); do \
 		echo "eco-sources: $$patch"; \
-		patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
+		patch --no-backup-if-mismatch -s -p1 -d $(ECO_BUILD)/staging < $$patch || exit 1; \
 	done
-	$(PYTHON) scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $@
+	rsync -r -c --delete $(ECO_BUILD)/staging/rtl $(ECO_BUILD)/staging/tb $(ECO_SRC)/
+	$(PYTHON) scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_BUILD)/design.json
+	cmp -s $(ECO_BUILD)/design.json $(ECO_DESIGN) || cp $(ECO_BUILD)/design.json $(ECO_DESIGN)
+	touch $@
 
 include tools/eco_1_1.mk
 
@@ -129,6 +136,25 @@ views-1.1: eco-final
 
 check-views-1.1: views-1.1
 	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
+
+# Mutants of the changed handshake on the patched copy, each killed by the bench or proved equivalent
+eco-mutants: $(ECO_STAMP) scripts/eco_mutants.py $(wildcard tests/eco_mutants/*.patch)
+	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --mutants tests/eco_mutants --work $(ECO_BUILD)/mutants
+
+# Release 1.1's bench on release 1.0's RTL, which has to fail the hresetn read sweep at 2 hclk
+ECO_OLD_BENCH = $(ECO_BUILD)/bench_on_1_0
+
+eco-bench-1-0-fails: $(ECO_STAMP)
+	rm -rf $(ECO_OLD_BENCH)
+	mkdir -p $(ECO_OLD_BENCH)
+	cp -r rtl $(ECO_SRC)/tb $(ECO_OLD_BENCH)/
+	cd $(ECO_OLD_BENCH) && verilator --binary --timing -Wno-fatal -j 4 --top-module tlp_order_tb -Mdir obj -o bench \
+		$(BENCH_SOURCES) > build.log 2>&1
+	$(ECO_OLD_BENCH)/obj/bench +test=resets +verilator+rand+reset+2 +verilator+seed+11 +period_ns=1.25 \
+		> $(ECO_OLD_BENCH)/resets.log || true
+	grep -q "^BENCH FAIL" $(ECO_OLD_BENCH)/resets.log
+	grep "hclk at 2.10 clk_core periods: first read after hresetn in cycle 2 of a read, pass 0, gives 0" \
+		$(ECO_OLD_BENCH)/resets.log
 
 # Whole sign-off of release 1.1, the current release
 signoff: eco-final check-layout-1.1 views-1.1 check-views-1.1
