@@ -244,8 +244,109 @@ proc eco_remove_register { name } {
             join_pin $iterm NULL
         }
     }
+    set box [$inst getBBox]
+    lappend ::chain_gaps [list $in [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     lappend ::removed_insts $name
     odb::dbInst_destroy $inst
+}
+
+# Flops of each chain in shift order, from its scan input port
+proc scan_next { net } {
+    foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+            continue
+        }
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] eq "SI" } {
+            return $inst
+        }
+        if { [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+            set out [[$inst findITerm Y] getNet]
+            if { $out ne "NULL" } {
+                set found [scan_next $out]
+                if { $found ne "" } {
+                    return $found
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# A flop whose scan output goes straight to the next scan input, and only there, can change chains
+proc movable { flop } {
+    set scan 0
+    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+        if { ![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI" } {
+            incr scan
+        } elseif { ![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+            return 0
+        }
+    }
+    return [expr { $scan == 1 }]
+}
+
+proc chain_flops { index } {
+    set flops {}
+    set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+    while { 1 } {
+        set flop [scan_next $net]
+        if { $flop eq "" } {
+            return $flops
+        }
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+}
+
+# Move a flop of the longest core chain into the gap that a removed register left in a shorter one
+# The chains of clk_core stay balanced to within one flop. The flop nearest the gap moves, so that only the scan
+# wires of three hops change.
+proc rebalance_chains { } {
+    foreach gap $::chain_gaps {
+        lassign $gap in x y
+        set lengths {}
+        for { set index 0 } { $index < 7 } { incr index } {
+            lappend lengths [llength [chain_flops $index]]
+        }
+        set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+        set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+        puts "eco_functional: core chains hold [join $lengths {, }] flops"
+        if { [lindex $lengths $longest] - [lindex $lengths $shortest] <= 1 } {
+            continue
+        }
+        set flops [lrange [chain_flops $longest] 1 end-1]
+        set best ""
+        set best_distance 0
+        foreach flop $flops {
+            if { ![movable $flop] } {
+                continue
+            }
+            set box [$flop getBBox]
+            set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
+            if { $best eq "" || $distance < $best_distance } {
+                set best $flop
+                set best_distance $distance
+            }
+        }
+
+        # Take it out of its chain, then put it into the gap
+        set flop_in [[$best findITerm SI] getNet]
+        set flop_out [[$best findITerm QN] getNet]
+        foreach item [scan_loads $flop_out] {
+            join_pin $item $flop_in
+        }
+        set moved [scan_loads $in]
+        join_pin [$best findITerm SI] $in
+        foreach item $moved {
+            join_pin $item $flop_out
+        }
+        foreach net [list $flop_in $flop_out $in] {
+            touch $net
+        }
+        puts [format "eco_functional: %s moved from chain %d into chain %d, %.1f um from the gap" [$best getName] \
+            $longest $shortest [expr { $best_distance / double($::dbu) }]]
+    }
 }
 
 # A register takes the name that synthesis gave it
@@ -318,9 +419,11 @@ while { $again } {
 }
 puts "eco_functional: swept $swept cells that drove nothing"
 
+set chain_gaps {}
 foreach line $removals {
     eval $line
 }
+rebalance_chains
 
 # Drop nets left without pins
 set dropped 0

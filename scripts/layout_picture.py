@@ -654,7 +654,7 @@ def main():
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--color-by", dest="color_by", choices=["kind", "unit", "change"], default="kind",
                         help="colour cells by kind, by the unit that they serve, or by whether an ECO added them")
-    parser.add_argument("--changes", help="an ECO's change list, whose added cells --color-by change marks")
+    parser.add_argument("--changes", nargs="+", help="an ECO's change lists, whose added cells --color-by change marks")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("make_args", nargs="*", help="VAR=VALUE settings that the flow gets on make's command line")
     args = parser.parse_args()
@@ -702,14 +702,15 @@ def main():
         legend.append((f"unlabelled {left}", UNLABELLED_COLOUR))
         title = f"{block.getName()} cells by unit"
     elif args.color_by == "change":
-        if not args.changes or not os.path.isfile(args.changes):
-            stop("--color-by change needs the ECO's change list (--changes)")
+        if not args.changes or not all(os.path.isfile(path) for path in args.changes):
+            stop("--color-by change needs the ECO's change lists (--changes)")
         added = set()
-        with open(args.changes) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 3 and words[0] == "added" and not words[2].startswith("FILLER"):
-                    added.add(words[1].replace("\\", ""))
+        for path in args.changes:
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if len(words) >= 3 and words[0] == "added" and not words[2].startswith(("FILLER", "DECAP")):
+                        added.add(words[1].replace("\\", ""))
         marked = 0
         for cell in cells:
             if cell.kind == "macro":
@@ -721,7 +722,7 @@ def main():
             else:
                 cell.colour = UNCHANGED
         if marked != len(added):
-            stop(f"{len(added)} cells are added in {args.changes}, {marked} of them found in the layout")
+            stop(f"{len(added)} cells are added in {' '.join(args.changes)}, {marked} of them found in the layout")
         print(f"change: {marked} added cells marked", flush=True)
         legend = [(f"added by the ECO {marked}", CHANGED), (f"unchanged {len(standard) - marked}", UNCHANGED)]
         title = f"{block.getName()} cells that the ECO added"
