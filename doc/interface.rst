@@ -114,7 +114,7 @@ North edge (114 pins):
      - in
      - 1
      - 1.8 ns
-     - AHB-Lite reset, low active
+     - AHB-Lite reset, low active, at least 2 hclk cycles low
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``,
        ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
      - in
@@ -380,7 +380,8 @@ Timing relations
      - p + 7 or later
    * - a CTRL bit written by a transfer whose data phase ends at an hclk edge acts in the core from
      - the second or third clk_core edge after it
-   * - wait states of a read of STATUS, ERROR or a counter after the previous handshake has finished
+   * - wait states of a read of STATUS, ERROR or a counter that finds no request open, back-to-back
+       reads included
      - 3 or 4
    * - a read of STATUS, ERROR or a counter ends within, after its address phase, including the first
        read after ``hresetn`` or an abort
@@ -455,8 +456,9 @@ Meeting cases
    * - a read of CTRL during a core reset
      - OKAY
    * - ``hresetn`` during a read
-     - the transfer is abandoned without a response, and the first core-domain read afterwards waits
-       until the slave has seen the acknowledge low
+     - the transfer is abandoned without a response. The core still answers the cut request, and the
+       first core-domain read afterwards waits until that answer has arrived, whatever the length of
+       ``hresetn``
    * - CTRL bits written together
      - each acts from its own clk_core edge, which may differ by one cycle in either order
    * - ro_en or ido_en cleared while traffic runs

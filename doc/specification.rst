@@ -528,7 +528,7 @@ Clocks and crossings
      - the AHB slave and CTRL
 
 The two clocks are asynchronous. Every signal that crosses between them goes through a synchronizer
-wrapper (``tlp_sync``, two stages) or is held stable while a synchronized qualifier is high.
+wrapper (``tlp_sync``, two stages) or is held stable while a synchronized qualifier says so.
 
 .. list-table::
    :header-rows: 1
@@ -540,19 +540,19 @@ wrapper (``tlp_sync``, two stages) or is held stable while a synchronized qualif
    * - CTRL bits
      - hclk to clk_core
      - one synchronizer per bit, without reset, so each bit acts alone
-   * - read request
+   * - read request level
      - hclk to clk_core
      - synchronizer
    * - read word address
      - hclk to clk_core
-     - held from the request's rise until the handshake is idle, taken one cycle after the core sees
-       the request
-   * - read acknowledge
+     - changed only when the request toggles, never while a request is open, and taken one cycle after
+       the core sees the toggle
+   * - read acknowledge level
      - clk_core to hclk
      - synchronizer
    * - read data
      - clk_core to hclk
-     - held while the acknowledge is high
+     - loaded with the acknowledge toggle and held until the next request
    * - core reset state
      - clk_core to hclk
      - synchronizer
@@ -563,25 +563,29 @@ wrapper (``tlp_sync``, two stages) or is held stable while a synchronized qualif
 Crossing paths are bounded by a maximum delay of one clk_core period, and every qualified bus is taken
 at least one destination cycle after its qualifier is seen.
 
-Four-phase read. A read of STATUS, ERROR or a counter runs as follows, with hreadyout low until the last
-step:
+Two-phase read. A read of STATUS, ERROR or a counter runs as follows, with hreadyout low until the last
+step. The slave's request and the core's acknowledge are levels, and a request is open while they
+differ.
 
-#. The slave registers the word address and raises the request.
-#. The core sees the request through its synchronizer, takes the address, loads the addressed register
-   into a holding register and raises the acknowledge.
-#. The slave sees the acknowledge through its synchronizer, ends the transfer with the holding register's
-   value and lowers the request.
-#. The core sees the request low and lowers the acknowledge.
+#. The slave registers the word address and toggles the request.
+#. The core sees the toggle through its synchronizer, takes the address, loads the addressed register
+   into a holding register and toggles the acknowledge to match the request.
+#. The slave sees the acknowledge match the request through its synchronizer and ends the transfer with
+   the holding register's value.
 
-The slave starts a new request only once it has seen the acknowledge low. After hresetn and after an
-abort, it also waits until any acknowledge that was on its way through the synchronizer has been seen.
-If the slave sees the core in reset while it waits for the acknowledge, it aborts the read with an ERROR
-response.
+The slave toggles the request only while no request is open, and changes the address only with the
+toggle. ``hresetn`` leaves the request level alone. A read that ``hresetn`` cuts is still answered by the
+core, and a read that follows waits, with wait states, until that answer has arrived before it raises
+its own request. No acknowledge can therefore be taken for a later request, whatever the length of
+``hresetn`` and the ratio of the clocks. A core reset clears the acknowledge level, and the slave clears
+its request level while it sees the core in reset. If the slave sees the core in reset while it waits
+for the acknowledge, it aborts the read with an ERROR response.
 
-A read that finds the previous handshake finished takes 3 or 4 wait states, depending on the phase of
-the two clocks. The request needs two clk_core edges to be seen and two more to raise the acknowledge,
-and the acknowledge needs two hclk edges to be seen. The testbench's clocks give 4. A read that closely
-follows another one also waits for the previous acknowledge to fall.
+A read that finds no request open takes 3 or 4 wait states, depending on the phase of the two clocks.
+The request needs two clk_core edges to be seen and two more to toggle the acknowledge, and the
+acknowledge needs two hclk edges to be seen. The testbench's clocks give 4. Back-to-back reads take the
+same, since no level has to return first. A read that follows a read cut by ``hresetn`` also waits for
+the cut read's answer.
 
 The slave answers a read of STATUS, ERROR or a counter with ERROR, with the two-cycle ERROR response as long as it sees the core in reset. That includes the time after power-up and
 after each core reset until the release has passed the slave's synchronizer. Software therefore polls
@@ -609,8 +613,7 @@ by the system and used directly, so the first transfer after it is served. The c
 takes the default CTRL value through its synchronizers.
 
 Minimum lengths. ``rst_core_n`` must stay low for 16 clk_core cycles or 4 hclk cycles, whichever is
-longer. ``hresetn`` must stay low for 2 hclk cycles or 12 clk_core cycles, whichever is longer. These
-follow from what each reset must clear.
+longer. ``hresetn`` must stay low for 2 hclk cycles. These follow from what each reset must clear.
 
 - Core pipeline. The three synchronizer stages and the two region stages take five edges and the sixth
   clears the registers. One more cycle covers a first stage that resolves late, so after 7 cycles low the
@@ -620,21 +623,11 @@ follow from what each reset must clear.
 - Handshake. The slave learns of the core reset through its own two-stage synchronizer. Both edges of
   the core's reset pass the same stages, so the core stays in reset as long as ``rst_core_n`` is low. A
   level held for 4 hclk cycles is caught even when the first stage resolves late, and leaves the slave a
-  cycle to end a read in flight with ERROR.
-- Bus side. hresetn acts at hclk edges, and two cycles give every hclk register a reset edge with one to
-  spare. A read cut by hresetn can leave the core's acknowledge high, and that acknowledge must be low at
-  the last hclk edge that sees hresetn low. Otherwise the slave's acknowledge synchronizer, which hresetn
-  does not clear, can pass it on after the first read after hresetn has raised its request, and that read
-  ends at once with the cut read's value. The request falls at the first hclk edge that sees hresetn low,
-  at most one hclk period after hresetn falls. The core can still take the request at its last clk_core
-  edge before then. Since the request was high for at least two clk_core edges, the core lowers its
-  acknowledge three clk_core edges after that last edge, or four when the first stage of its request
-  synchronizer resolves late. From the fall of hresetn the acknowledge is therefore low within one hclk
-  period and four clk_core periods. While an hclk period is at least six clk_core periods, 2 hclk cycles
-  cover this with two clk_core cycles to spare. At a shorter hclk period the worst case stays below 6 + 4
-  clk_core cycles, and 12 keep at least two to spare. The block is specified for hclk periods from 2.1 to
-  16 clk_core periods (2.625 to 20 ns at the nominal clk_core), and at the nominal 3.2 hresetn lasts 4
-  hclk cycles.
+  cycle to end a read in flight with ERROR and to clear its request level.
+- Bus side. hresetn acts at hclk edges, and two cycles give every hclk register that it resets a reset
+  edge with one to spare. It does not need to outlast a read in flight, since the request level that
+  tells that read apart survives it. The block is specified for hclk periods from 2.1 to 16 clk_core
+  periods (2.625 to 20 ns at the nominal clk_core).
 
 Both clocks are steady, each at a fixed period. The minimum length of ``rst_core_n`` in hclk cycles
 rests on that: an hclk whose edges bunch together could pass 4 cycles before the core's internal reset
@@ -1040,16 +1033,20 @@ judges every grant, credit return and register read. Sign-off runs it twelve tim
    * - regs
      - reset values, CTRL patterns, error responses, every counter against known traffic, hold counters
        of every queue, STATUS with a parked record, counter clear, ERROR and err_clear, core registers
-       read back to back at three clock ratios with stray address phases in their wait states
+       read back to back at three clock ratios with stray address phases in their wait states, the wait
+       states of every core read against the clocks, a counter that counts every cycle read against the
+       core's lookup edge
    * - resets, apart
      - from a random start state, rst_core_n alone and then hresetn alone at minimum length, then the
        phases of the next run
    * - resets, together
      - from a random start state, both resets together at minimum length, then each alone and both
        together in traffic, a core reset beside a stalled queue followed by 128 headers for it, hresetn in
-       each hclk cycle of a counter read with hclk at 3.2, 2.1 and 16 clk_core periods and of a CTRL
-       write, rst_core_n in each clk_core cycle of a counter read and of a CTRL write, updates offered
-       while ``egr_cu_ready`` is low and at once after reset
+       each hclk cycle of a counter read with hclk at 3.2, 2.1, 2.8 and 16 clk_core periods and of a CTRL
+       write, STATUS in the first cycle after hresetn alone in traffic, STATUS at each hclk edge around a
+       core reset's release, rst_core_n in each clk_core cycle of a counter read and of a CTRL write,
+       updates offered while ``egr_cu_ready`` is low, the first update in the first cycle of
+       ``egr_cu_ready``, and updates at once after reset
    * - faults
      - reserved types among good headers, a full non-posted queue, every queue filled to 128 from an odd
        count with two more offered
@@ -1063,10 +1060,16 @@ one write per cycle and that no record is selected twice.
 Reads back to back. The testbench's AHB-Lite master can pipeline transfers, so that each address phase
 ends the data phase of the transfer before it. The regs run reads eight core registers this way, with
 neighbouring values that differ, at hclk periods of 3.2, 2.1 and 16 clk_core periods, the nominal hclk and
-both ends of the range that section Resets gives. Each read after the first finds the previous acknowledge
-still high, so the slave holds its request until it sees the acknowledge fall. The run checks every value
-and that each such read takes at least one wait state more than the fewest of four reads that find the
-handshake idle, and it prints both counts.
+both ends of the range that section Resets gives. Each request is a toggle, so a read back to back with
+another one finds no request open and starts its own at its address phase.
+
+The testbench keeps the time of every clock edge and predicts the wait states of each core read from the
+hclk edge that takes its address phase. The request toggles at that edge and passes two clk_core edges,
+the core takes the address at the third and toggles the acknowledge at the fourth, the lookup edge. The
+acknowledge passes two hclk edges, and the slave raises hreadyout at the next. Four reads that find the
+handshake idle, the eight back-to-back reads and every core read among stray address phases must each take
+exactly the predicted number, and the run prints them. Where two edges lie within 2 ps of each other,
+either order is allowed.
 
 .. list-table::
    :header-rows: 1
@@ -1076,28 +1079,28 @@ handshake idle, and it prints both counts.
      - 3.2 clk_core periods
      - 2.1 clk_core periods
      - 16 clk_core periods
-   * - wait states of a read that finds the handshake idle
+   * - wait states of every core read, fresh or back to back
      - 3 or 4
      - 4
      - 3
-   * - wait states of a read back to back with a core read
-     - 5 or 6
-     - 6 or 7
-     - 5
 
 At each ratio a second sequence shows IDLE cycles with stray address, size and direction during the wait
 states of core reads, then holds the next address phase until hready rises, as AHB-Lite allows. It mixes
 an unmapped read, a halfword read and a write to STATUS, which answer ERROR, with CTRL writes and reads
 and core reads, and checks every response.
 
+At each ratio the run then reads the counter of cycles held by credit of the stalled UIO completion queue
+twelve times, one to four hclk cycles apart. That counter counts every cycle, so its value less the number
+of the read's lookup edge must be the same for every read. A holding register loaded at any other edge
+gives a value that moves with the phase of the two clocks.
+
 Reset coverage
 ~~~~~~~~~~~~~~
 
 Every core reset in the testbench lasts the minimum of section Resets, the longer of 16 clk_core and 4 hclk
-periods. Every hresetn lasts its minimum, the longer of 2 hclk and 12 clk_core periods, in whole hclk
-cycles: 4 with hclk at the nominal 3.2 clk_core periods, 5 at 2.8, 6 at 2.1 and 2 at 16. The hresetn
-that is low from time zero is released after the first hclk edge that ends its minimum. Both resets runs
-start from random register values.
+periods. Every hresetn lasts its minimum of 2 hclk cycles, at every hclk period. The hresetn that is low
+from time zero is released after the second hclk edge. Both resets runs start from random register
+values.
 
 .. list-table::
    :header-rows: 1
@@ -1132,22 +1135,46 @@ start from random register values.
      - resets (both)
      - CTRL and STATUS reads, a CTRL write and its read back to back from the first cycle, a counter
        read in the first cycle after each hresetn of the sweeps, a STATUS read in the first cycle
-       after hresetn alone from the start state
+       after hresetn alone from the start state and in traffic
    * - rst_core_n alone at minimum length from a random start state
      - resets, apart
      - the core comes out of reset while the bus side runs from its start state
    * - hresetn alone at minimum length from a random start state
      - resets, apart
-     - the bus side is reset while the core runs, the first core read after it answers STATUS
+     - the bus side is reset while the core runs. In the first cycle after it the bus shows
+       hreadyout high, OKAY and zero read data, and a STATUS read from that cycle answers the empty
+       block's STATUS in exactly a fresh read's wait states.
    * - both at minimum length together from a random start state
      - resets, together
      - CTRL and STATUS at their reset values
    * - hresetn in each hclk cycle of a core read
      - resets (both)
-     - hresetn first seen at each edge from the address phase until 7 cycles after the read's end, in
-       four passes that shift the phase of hclk against clk_core by a quarter of a clk_core period, with
-       hclk at 3.2, 2.1 and 16 clk_core periods. A read that ends before it returns its value, and the
-       first read after it returns its own counter.
+     - hresetn of 2 hclk cycles first seen at each edge from the address phase until 7 cycles after the
+       read's end, in four passes that shift the phase of hclk against clk_core by a quarter of a
+       clk_core period, with hclk at 3.2, 2.1, 2.8 and 16 clk_core periods. A read that ends before it
+       returns its value. The first read after it returns its own counter in exactly the predicted wait
+       states: those of a fresh read, or, where the cut read had raised its request, those of a read
+       that starts its request at the edge at which the cut read would have raised hreadyout.
+   * - core read at each hclk edge around a core reset's release
+     - resets (both)
+     - rst_core_n released at 13 phases a quarter clk_core period apart, across one hclk period, then a
+       STATUS read with its address phase at each of the 1st to 8th hclk edges after the release.
+       Each read answers ERROR with hresp high in its single wait state, or OKAY with the empty
+       block's STATUS in a fresh read's wait states, and no ERROR follows an OKAY. Before each reset,
+       one or two STATUS reads with a queue not empty leave another value in the core's holding
+       register and either request level.
+   * - STATUS in the first cycle after hresetn alone in traffic
+     - resets (both)
+     - the non-posted queues of both VCs hold headers without credit while UIO traffic runs, so STATUS
+       reads 0x0001_0012 outside bits 7:6. hresetn comes with the bus idle, and cuts an unmapped
+       read's ERROR response, a CTRL write and a STATUS read in each of their cycles. In the first cycle
+       after it the bus shows hreadyout high, OKAY and zero read data, and a STATUS read from that
+       cycle answers OKAY with that value, in a fresh read's wait states where no request was open.
+   * - first credit update after rst_core_n
+     - resets (both)
+     - only the VC0 completion pool is advertised, with 3 header credits offered from the release. The
+       update is taken at the first edge with ``egr_cu_ready`` high, three completions are granted, and
+       a fourth waits 60 cycles until one more credit is given.
    * - rst_core_n in each clk_core cycle of a core read
      - resets (both)
      - rst_core_n falls in each clk_core cycle from the hclk edge before the address phase until 7 hclk
@@ -1163,19 +1190,17 @@ start from random register values.
        and park_en. After the reset the core acts on the written value, seen in ERROR and STATUS.
 
 A new check of this kind was seen to fail once on a copy of the RTL with one fault, kept outside the
-repository: a slave that starts a request without waiting for the acknowledge to fall (back-to-back
-reads), a slave that takes IDLE address phases (stray address phases), a slave that never aborts a read
+repository: a slave that takes IDLE address phases (stray address phases), a slave that never aborts a read
 under core reset (the core reset sweep and the STATUS poll), CTRL that hresetn leaves set (the CTRL write
 sweep, and CTRL after hresetn alone from the start state), a park_en copy that loses a change arriving
 during a core reset (the core reset CTRL sweep), a queue count that a core reset leaves set (the 128
 headers after a core reset, and the first traffic after rst_core_n alone from the start state), and a
-slave whose state hresetn leaves (the hresetn read sweep).
+slave whose state hresetn leaves (the hresetn read sweep). The checks that this release adds were each
+seen to fail on a mutant of the read handshake (see Mutants of the read handshake).
 
 The hresetn read sweep also checks the minimum length of hresetn. ``+bus_reset_ratio=`` adds a sweep at
 one more hclk period, and ``+bus_reset_cycles=`` forces an hresetn of that many hclk cycles at every
-ratio. Each sweep ran on the RTL and on a copy of it, kept outside the repository, whose request
-synchronizer has a third stage and so stands for a first stage that resolves a cycle late. The table gives
-the result at the minimum and the shortest hresetn of at least 2 hclk cycles that passes.
+ratio. The same testbench ran on the RTL of this release and on that of release 1.0, at 2 hclk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1186,46 +1211,27 @@ the result at the minimum and the shortest hresetn of at least 2 hclk cycles tha
      - 2.8
      - 3.2
      - 16
-   * - minimum hresetn in hclk cycles
-     - 6
-     - 5
-     - 4
-     - 2
-   * - RTL at the minimum
+   * - data of the first read after hresetn, this release
      - pass
      - pass
      - pass
      - pass
-   * - third-stage copy at the minimum
+   * - data of the first read after hresetn, release 1.0
+     - fail
+     - fail
      - pass
      - pass
-     - pass
-     - pass
-   * - shortest passing hresetn, RTL
-     - 3
-     - 3
-     - 2
-     - 2
-   * - shortest passing hresetn, third-stage copy
-     - 3
-     - 3
-     - 3
-     - 2
 
-Where the shortest passing length is 3 cycles, 2 cycles fail. The first read after such an hresetn ends at
-once with the value of the cut read (0 or 6 in place of 21), because the acknowledge of the cut read is
-still high at the last hclk edge that sees hresetn low. At 2 hclk cycles that acknowledge must fall within
-one hclk period of the first edge that sees hresetn, and a sweep over the hclk period finds where it does.
-The RTL fails at 2.5, 2.8 and 2.85 clk_core periods and passes at every period tried from 2.9 to 3.5. The
-third-stage copy fails at 3.2, 3.8, 3.9 and 3.95 and passes at every period tried from 4.0 to 4.5, and it
-also passes at 3.5 and 3.85, where the sweep's four phases miss the worst alignment of the clocks. The
-acknowledge therefore falls up to three clk_core periods after that edge, or four with a late first stage,
-as section Resets derives. The minimum keeps two clk_core periods to spare where it is tightest, at an
-hclk of six clk_core periods. At 2.1 it keeps more, since 12 clk_core periods are rounded up to whole hclk
-cycles, and the sweep there passes down to 3 cycles and fails at 2 on both the RTL and the copy.
+Release 1.0 fails where its own specification asked for the longer hresetn. In the run
+``+test=resets +verilator+rand+reset+2 +verilator+seed+11`` it first fails with hclk at 2.1 clk_core
+periods, hresetn first seen in cycle 2 of the counter read, in the first of the four passes: the first
+read after hresetn ends after one wait state with 0, the cut read's value taken from the stale
+acknowledge, in place of 21. At 2.8 it fails in cycle 2 with 6 in place of 21. Release 1.0's reads also
+miss every wait-state check of this release, since its back-to-back reads wait for the acknowledge to
+fall. With the toggle handshake every hresetn of 2 hclk cycles passes at all four periods.
 
-Sign-off's checks on this bench catch 30 of 30 mutants over all modules (one more proved equivalent
-and one set aside) and 18 of 20 in the control logic, against bars of 85% and 70%. The runs cover all
+On release 1.0, sign-off's checks on its bench catch 30 of 30 mutants over all modules (one more
+proved equivalent and one set aside) and 18 of 20 in the control logic, against bars of 85% and 70%. The runs cover all
 652 lines and all 196 branches of the RTL. The two survivors of the control draw change nothing that the
 ports show.
 
@@ -1272,6 +1278,89 @@ The proof needs a steady hclk. Under a first model that allowed any two hclk edg
 edges apart, the checker found a port difference: a core reset of 4 hclk edges could pass mostly before
 the core's internal reset rose, so that the slave never saw it. Section Resets therefore takes both
 clocks at a steady period.
+
+Mutants of the read handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read handshake of this release has its own set of mutants beside the random draw of sign-off, one
+patch each in tests/eco_mutants, written against the patched copy of the RTL. ``make eco-mutants`` runs
+them with scripts/eco_mutants.py. The script first passes all twelve runs on the unmutated copy, then
+applies each patch to a copy of its own, builds the testbench with 4 threads, two copies at a time, and
+runs all twelve runs. A mutant is killed when a run fails or runs past 60 s. The script fails when a patch
+does not apply, a build fails, the unmutated copy fails a run, or a mutant survives. A full pass takes
+about 9 minutes, and 14 of the 16 mutants are killed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Change
+     - First check that fails
+   * - 01 answered inverted
+     - the slave takes a request as open when its levels match
+     - park, a counter read never ends
+   * - 02 start without answered
+     - the slave toggles the request while one is open
+     - resets, the first read after hresetn cuts a counter read ends a wait state early
+   * - 03 request reset by hresetn
+     - hresetn clears the request level, as in release 1.0
+     - resets, the first read after hresetn takes a wait state too many, in the read sweep and in
+       STATUS after hresetn in traffic
+   * - 04 request kept in core reset
+     - the slave keeps its request level while it sees the core in reset
+     - resets, the first OKAY read after a core reset's release takes a wait state too many
+   * - 05 address at every access
+     - the slave loads the read address at every access, also while a request is open
+     - survives, see below
+   * - 06 held address not loaded
+     - a read that waits for an open request starts with a stale address
+     - resets, the first read after hresetn returns another counter
+   * - 07 started stuck high
+     - the slave takes every read as started
+     - resets, the first read after hresetn returns the cut read's value
+   * - 08 started stuck low
+     - the slave never takes a read as started
+     - park, a counter read never ends
+   * - 09 data without started
+     - a waiting read ends on the answer to the cut read's request
+     - resets, the first read after hresetn returns the cut read's value
+   * - 10 request as level
+     - the core answers while the synchronized request is high, not on a toggle
+     - credit, an ERROR read never ends
+   * - 11 acknowledge stuck
+     - the core never toggles the acknowledge
+     - park, a counter read never ends
+   * - 12 address on any idle cycle
+     - the core loads the address in every idle cycle
+     - survives, see below
+   * - 13 data outside lookup
+     - the core loads the holding register in every cycle
+     - regs, the counter that counts every cycle reads 2 away from its lookup edge
+   * - 14 no ERROR in core reset
+     - a core read while the core is in reset is not an ERROR at decode
+     - resets, a read around a core reset's release answers ERROR after 2 wait states, or OKAY with
+       the stale value
+   * - 15 pools leave reset late
+     - the credit pools leave reset one edge after ``egr_cu_ready`` rises
+     - latency, and in resets the first update's three completions are not granted
+   * - 16 hresp kept by hresetn
+     - hresetn leaves hresp alone
+     - resets, STATUS after hresetn in traffic, hresp high in the first cycle after hresetn cuts an
+       ERROR response
+
+Mutants 14, 15 and 16 stand for the three direct checks of this release: the ERROR answer of a core read
+while the core is in reset, the first credit update after a core reset, and STATUS in the first cycle after
+hresetn alone. No other check fails on mutant 16. Mutants 05 and 12 change no port for the following
+reasons.
+
+- Mutant 05. A request is open at an access only after hresetn has cut a read. The new address may then
+  be taken by the core for the cut read's request, but the slave ignores that answer, since its own
+  request has not started, and then starts its own request from the held address, which the same access
+  loaded with the same value. Reading a core register has no side effect.
+- Mutant 12. The core uses its address only in LOOKUP. It enters LOOKUP from IDLE at the edge at which it
+  sees a request open, and at that edge both versions load the same read address, which is stable while
+  a request is open. Neither loads it in LOOKUP.
 
 Own scripts
 ~~~~~~~~~~~
