@@ -1,100 +1,149 @@
 # Hand-off views
 
-# Load one corner
-# Each corner's views and checks come from a session of their own, so that no other corner's delays leak into them.
-set corner $::env(VIEW_CORNER)
+# Each step runs in a session of its own, and each corner's steps hold that corner's libraries alone, so that no
+# other corner's delays leak into a view.
 set step $::env(VIEW_STEP)
-set on_model [expr {[info exists ::env(VIEW_MODEL)] && $::env(VIEW_MODEL) ne ""}]
+set corner $::env(VIEW_CORNER)
 
-# Load the timing model alone, in a top level that holds one instance of it
-if {$on_model} {
-    read_liberty $::env(VIEW_MODEL)
-    read_verilog $::env(VIEW_WRAPPER)
-    link_design tlp_order_top
-}
-
-# Load the routed block, from its database or from the hand-off netlist
-set on_netlist [expr {[info exists ::env(VIEW_NETLIST)] && $::env(VIEW_NETLIST) ne ""}]
-if {!$on_model} {
+proc read_libraries {} {
     foreach library $::env(VIEW_LIBS) {
         read_liberty $library
     }
-    if {$on_netlist} {
-        read_verilog $::env(VIEW_NETLIST)
-        link_design tlp_order
-    } else {
-        read_db $::env(VIEW_ODB)
-    }
+}
 
-    # Extract the parasitics once a corner, in the first step
-    if {[info exists ::env(VIEW_RCX)] && $::env(VIEW_RCX) ne ""} {
-        extract_parasitics -ext_model_file $::env(VIEW_RCX)
-        write_spef $::env(VIEW_SPEF)
-        puts "write_views: $::env(VIEW_SPEF)"
+proc read_lefs {} {
+    foreach lef $::env(VIEW_LEFS) {
+        read_lef $lef
     }
+}
+
+# Write the worst setup and hold slack of every port, rise and fall, in ps
+proc write_port_slacks {path} {
+    set file [open $path w]
+    puts $file "port\tsetup_rise\tsetup_fall\thold_rise\thold_fall"
+    set rows {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set row [list [get_name $port]]
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            set slack [get_property $port $property]
+            if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e6} {
+                lappend row ""
+            } else {
+                lappend row [format "%.3f" $slack]
+            }
+        }
+        lappend rows $row
+    }
+    foreach row [lsort -dictionary -index 0 $rows] {
+        puts $file [join $row "\t"]
+    }
+    puts $file [format "worst\t%.3f\t\t%.3f\t" [worst_slack -max] [worst_slack -min]]
+    close $file
+    puts [format "write_views: %s, %d ports, worst setup slack %.3f ps, worst hold slack %.3f ps" \
+        $path [llength $rows] [worst_slack -max] [worst_slack -min]]
+}
+
+# Replace the writer's own first line by a note of where the file comes from
+proc stamp {path comment} {
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set kept {}
+    foreach line $lines {
+        if {![regexp {^\s*(#|/\*).*generated-by:} $line]} {
+            lappend kept $line
+        }
+    }
+    set file [open $path w]
+    puts $file $comment
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+}
+
+# Write the routed layout as DEF
+# The extraction below runs in a session that takes its layout from DEF and LEF, as sign-off's does.
+if {$step eq "layout"} {
+    read_db $::env(VIEW_ODB)
+    write_def $::env(VIEW_DEF)
+    puts "write_views: $::env(VIEW_DEF)"
+}
+
+# Extract the parasitics once, since the kit has one set of rules for every corner
+if {$step eq "extract"} {
+    read_lefs
+    read_def $::env(VIEW_DEF)
+
+    # Give the cuts the kit's resistance
+    # The technology LEF has none, and the extraction would otherwise take every via as a short.
+    set rc_file [open $::env(VIEW_RC)]
+    foreach line [split [read $rc_file] "\n"] {
+        if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+        }
+    }
+    close $rc_file
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEW_RCX)
+    set raw $::env(VIEW_SPEF).raw
+    write_spef $raw
+    write_db $::env(VIEW_DB)
+
+    # Blank the date in the header, so that the same layout always gives the same file
+    set in [open $raw]
+    set out [open $::env(VIEW_SPEF) w]
+    fconfigure $in -translation binary
+    fconfigure $out -translation binary
+    for {set count 0} {$count < 20 && [gets $in line] >= 0} {incr count} {
+        if {[string match {\*DATE *} $line]} {
+            set line {*DATE ""}
+        }
+        puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    file delete $raw
+    puts "write_views: $::env(VIEW_SPEF)"
+}
+
+# Time the block with a mode's own constraints, as sign-off times it
+# The port budgets count from the register that the constraints take as reference, whose arrival is recorded.
+if {$step eq "reference"} {
+    read_libraries
+    read_db $::env(VIEW_DB)
     read_spef $::env(VIEW_SPEF)
-}
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
 
-# Measure the mean clock arrival at the registers
-# Only rising-edge flops are counted, midway between early and late arrival. Register files and clock gates are
-# no sinks of the tree and stay out, as in the port budgets of the layout's constraints.
-proc register_clock_pins {clock} {
-    set block [ord::get_db_block]
-    set pins {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set instance [$pin instance]
-        if {[[[$block findInst [get_full_name $instance]] getMaster] isBlock]} continue
-        set gate 0
-        foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-            if {[get_property $output is_clock]} {
-                set gate 1
-            }
-        }
-        if {!$gate} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-if {$step eq "arrival"} {
     set file [open $::env(VIEW_ARRIVALS) w]
-    puts $file "clock\tmean_ps\tregisters\tearliest_ps\tlatest_ps"
-    foreach clock [get_clocks *] {
-        set name [get_name $clock]
-        set sum 0.0
-        set count 0
-        set earliest ""
-        set latest ""
-        foreach pin [register_clock_pins $name] {
-            set early [get_property $pin arrival_min_rise]
-            set late [get_property $pin arrival_max_rise]
-            if {$early eq "" || $late eq ""} continue
-            set sum [expr {$sum + ($early + $late) / 2.0}]
-            incr count
-            if {$earliest eq "" || $early < $earliest} {
-                set earliest $early
-            }
-            if {$latest eq "" || $late > $latest} {
-                set latest $late
-            }
-        }
-        if {$count == 0} {
-            error "write_views: no register of $name has a clock arrival"
-        }
-        set mean [expr {$sum / $count}]
-        puts $file [format "%s\t%.3f\t%d\t%.3f\t%.3f" $name $mean $count $earliest $latest]
-        puts [format "write_views: %s at %s, mean arrival %.3f ps over %d registers" $name $corner $mean $count]
+    puts $file "clock\treference\tlate_ps\tearly_ps\tmean_ps"
+    set clocks {}
+    foreach clock [all_clocks] {
+        lappend clocks [get_name $clock]
+    }
+    foreach clock [lsort $clocks] {
+        set pin [lindex [at_mean_arrival $clock] end]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        set mean [mean_clock_arrival $clock]
+        puts $file [format "%s\t%s\t%.3f\t%.3f\t%.3f" $clock [get_full_name $pin] $late $early $mean]
+        puts [format "write_views: %s at %s, reference %s at %.3f ps late and %.3f ps early, mean %.3f ps" \
+            $clock $corner [get_full_name $pin] $late $early $mean]
     }
     close $file
+    write_port_slacks $::env(VIEW_SLACKS)
 }
 
 # Write the timing model and, once, the corner-free views
 if {$step eq "model"} {
+    read_libraries
+    read_db $::env(VIEW_ODB)
+    read_spef $::env(VIEW_SPEF)
+    read_sdc $::env(VIEW_SDC)
     set out $::env(VIEW_DIR)
     write_timing_model -library_name tlp_order_$corner $out/tlp_order_$corner.lib
+    stamp $out/tlp_order_$corner.lib "/* tlp_order timing model at $corner, written by make views from $::env(VIEW_LAYOUT) */"
     puts "write_views: $out/tlp_order_$corner.lib"
 }
 
@@ -153,6 +202,7 @@ if {$step eq "model" && $::env(VIEW_ABSTRACT)} {
     set lef [open $out/tlp_order.lef w]
     puts -nonewline $lef [join $kept "\n"]
     close $lef
+    stamp $out/tlp_order.lef "# tlp_order abstract, written by make views from $::env(VIEW_LAYOUT)"
     puts "write_views: obstructions on [join $routing {, }] kept, on [join [lsort -unique $dropped] {, }] dropped"
 
     # Check that no M7 shape of the abstract lies on a stripe
@@ -179,88 +229,24 @@ if {$step eq "model" && $::env(VIEW_ABSTRACT)} {
     puts "write_views: no M7 shape of the abstract lies on a stripe"
 }
 
-# Time the sampled ports of the block or of its model
-# Each port is timed from or to its clock's edge at the port with no uncertainty, as a timing model states its arcs.
-if {$step eq "block"} {
-    foreach clock [all_clocks] {
-        set_clock_uncertainty 0 $clock
-    }
-    set load $::env(VIEW_LOAD)
-    set_input_transition 0 [all_inputs]
-    set_load $load [all_outputs]
-    set samples {}
-    set list [open $::env(VIEW_PORTS)]
-    while {[gets $list line] >= 0} {
-        lassign [split $line "\t"] edge port direction clock
-        if {$edge eq "edge" || $port eq ""} continue
-        if {$direction eq "input"} {
-            set_input_delay 0 -clock $clock [get_ports $port]
-        } else {
-            set_output_delay 0 -clock $clock [get_ports $port]
-        }
-        lappend samples [list $edge $port $direction $clock]
-    }
-    close $list
-
-    set file [open $::env(VIEW_BLOCK) w]
-    puts $file "# clock_slew_ps = 0\n# data_slew_ps = 0\n# load_ff = $load"
-    puts $file "kind\tport\tclock\tedge\tvalue_ps"
-    foreach sample $samples {
-        lassign $sample edge port direction clock
-        set object [get_ports $port]
-        set period [get_property [get_clocks $clock] period]
-        foreach transition {rise fall} {
-            if {$direction eq "input"} {
-                set late [get_property $object slack_max_$transition]
-                set early [get_property $object slack_min_$transition]
-                if {$late ne "" && abs($late) < 1e6} {
-                    puts $file [format "setup\t%s\t%s\t%s\t%.3f" $port $clock $transition [expr {$period - $late}]]
-                }
-                if {$early ne "" && abs($early) < 1e6} {
-                    puts $file [format "hold\t%s\t%s\t%s\t%.3f" $port $clock $transition [expr {-$early}]]
-                }
-            } else {
-                set late [get_property $object arrival_max_$transition]
-                set early [get_property $object arrival_min_$transition]
-                if {$late ne "" && abs($late) < 1e6} {
-                    puts $file [format "output_max\t%s\t%s\t%s\t%.3f" $port $clock $transition $late]
-                }
-                if {$early ne "" && abs($early) < 1e6} {
-                    puts $file [format "output_min\t%s\t%s\t%s\t%.3f" $port $clock $transition $early]
-                }
-            }
-        }
-    }
-
-    # Measure the insertion delay at every register clock pin of the block, register files included
-    set tree_clocks {}
-    if {!$on_model} {
-        set tree_clocks [all_clocks]
-    }
-    foreach clock $tree_clocks {
-        set name [get_name $clock]
-        set earliest ""
-        set latest ""
-        foreach pin [all_registers -rise_clock $name -clock_pins] {
-            set early [get_property $pin arrival_min_rise]
-            set late [get_property $pin arrival_max_rise]
-            if {$early eq "" || $late eq ""} continue
-            if {$earliest eq "" || $early < $earliest} {
-                set earliest $early
-            }
-            if {$latest eq "" || $late > $latest} {
-                set latest $late
-            }
-        }
-        puts $file [format "insertion_min\t%s\t%s\trise\t%.3f" $name $name $earliest]
-        puts $file [format "insertion_max\t%s\t%s\trise\t%.3f" $name $name $latest]
-    }
-    close $file
-    puts "write_views: $::env(VIEW_BLOCK), [llength $samples] ports"
+# Time the model alone, in a top level that holds one instance of it
+if {$step eq "top"} {
+    read_lefs
+    read_libraries
+    read_liberty $::env(VIEW_MODEL)
+    read_verilog $::env(VIEW_WRAPPER)
+    link_design tlp_order_top
+    read_sdc $::env(VIEW_SDC)
+    write_port_slacks $::env(VIEW_SLACKS)
 }
 
 # Time the hand-off netlist, parasitics and constraints alone
 if {$step eq "standalone"} {
-    puts [format "write_views: %s at %s, worst setup slack %.1f ps, worst hold slack %.1f ps" \
-        [file tail $::env(VIEW_SDC)] $corner [worst_slack -max] [worst_slack -min]]
+    read_lefs
+    read_libraries
+    read_verilog $::env(VIEW_NETLIST)
+    link_design tlp_order
+    read_spef $::env(VIEW_SPEF)
+    read_sdc $::env(VIEW_SDC)
+    write_port_slacks $::env(VIEW_SLACKS)
 }

@@ -2,7 +2,7 @@
 """Hand-off views against the block"""
 
 import argparse
-import bisect
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -13,9 +13,19 @@ TOLERANCE_SHARE = 0.01
 # Ports with no data timing of their own in the functional mode
 SKIPPED = re.compile(r"^(clk_core|hclk|rst_core_n|hresetn|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 
-# Arcs of the model against the block's own kinds
-INPUT_ARCS = {"setup_rising": "setup", "hold_rising": "hold"}
-FIGURES = {"output max": "output late", "output min": "output early"}
+# Differences that a Liberty model cannot avoid, as (clock, port pattern, bound in ps)
+# Liberty gives each pin one capacitance, so a timer drives it as a lumped load, where sign-off drives the wire
+# behind the pin through its resistance. On the clk_core pin that moves every arc of the clock by 2 to 3 ps. Some
+# inputs reach their registers over long wires, whose lumped capacitance moves their arcs by up to 8 ps.
+KNOWN_DEVIATIONS = [
+    ("clk_core", "*", 3.5),
+    ("clk_core", "ing_valid[[]*]", 10.0),
+    ("clk_core", "ing_desc1[[]*]", 10.0),
+]
+
+# Hand-off constraints time every port exactly as sign-off does
+STANDALONE_PS = 0.5
+CHECKS = ("setup", "hold")
 
 
 def say(text):
@@ -67,14 +77,7 @@ def read_liberty(path):
     items = tokens(Path(path).read_text())
     if len(items) < 4 or items[0] != "library":
         fail(f"{path} is no Liberty library")
-    attributes, groups, _ = parse_group(items, items.index("{") + 1)
-    templates = {}
-    for group in groups:
-        if group["kind"] == "lu_table_template":
-            indexes = [[float(value) for value in group["attributes"][key][0][0].split(",")]
-                       for key in ("index_1", "index_2") if key in group["attributes"]]
-            variables = [group["attributes"][key] for key in ("variable_1", "variable_2") if key in group["attributes"]]
-            templates[group["name"]] = (variables, indexes)
+    _, groups, _ = parse_group(items, items.index("{") + 1)
     cells = [group for group in groups if group["kind"] == "cell"]
     if len(cells) != 1:
         fail(f"{path} holds {len(cells)} cells, not one")
@@ -88,81 +91,7 @@ def read_liberty(path):
                 collect(child)
 
     collect(cells[0])
-    return templates, pins
-
-
-def table(templates, group):
-    """A table as (variables, indexes, rows)."""
-    rows = [[float(value) for value in row.split(",")] for row in group["attributes"]["values"][0]]
-    if group["name"] == "scalar":
-        return [], [], rows
-    variables, indexes = templates[group["name"]]
-    return variables, indexes, rows
-
-
-def interpolate(axis, value):
-    if len(axis) == 1:
-        return 0, 0, 0.0
-    place = min(max(bisect.bisect_right(axis, value) - 1, 0), len(axis) - 2)
-    return place, place + 1, (value - axis[place]) / (axis[place + 1] - axis[place])
-
-
-def look_up(templates, group, conditions):
-    """Interpolate a table linearly at the given values of its variables."""
-    variables, indexes, rows = table(templates, group)
-    if not variables:
-        return rows[0][0]
-    points = [conditions[variable] for variable in variables]
-    if len(variables) == 1:
-        low, high, share = interpolate(indexes[0], points[0])
-        return rows[0][low] + share * (rows[0][high] - rows[0][low])
-    low_1, high_1, share_1 = interpolate(indexes[0], points[0])
-    low_2, high_2, share_2 = interpolate(indexes[1], points[1])
-
-    def along(row):
-        return rows[row][low_2] + share_2 * (rows[row][high_2] - rows[row][low_2])
-
-    return along(low_1) + share_1 * (along(high_1) - along(low_1))
-
-
-def model_arcs(templates, pins, conditions):
-    """{(kind, port, clock, transition): ps} from the model's port and clock arcs."""
-    arcs = {}
-    for name, pin in pins.items():
-        timings = [group for group in pin["groups"] if group["kind"] == "timing"]
-
-        # The timer adds the output pin's own capacitance, the block's wire to the port, to the load
-        at_pin = dict(conditions)
-        if pin["attributes"].get("direction") == "output":
-            at_pin["total_output_net_capacitance"] += float(pin["attributes"].get("capacitance", 0.0))
-        for timing in timings:
-            kind = timing["attributes"].get("timing_type", "")
-            clock = timing["attributes"].get("related_pin", "")
-            tables = {group["kind"]: group for group in timing["groups"]}
-            if kind in INPUT_ARCS:
-                for transition in ("rise", "fall"):
-                    if f"{transition}_constraint" in tables:
-                        arcs[(INPUT_ARCS[kind], name, clock, transition)] = look_up(
-                            templates, tables[f"{transition}_constraint"], conditions)
-            elif kind == "rising_edge":
-                # The early clock-to-output times stand in the group that has an sdf_cond
-                side = "output_min" if "sdf_cond" in timing["attributes"] else "output_max"
-                for transition in ("rise", "fall"):
-                    if f"cell_{transition}" in tables:
-                        arcs[(side, name, clock, transition)] = look_up(templates, tables[f"cell_{transition}"], at_pin)
-            elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                side = "insertion_min" if kind.startswith("min") else "insertion_max"
-                if "cell_rise" in tables:
-                    arcs[(side, name, name, "rise")] = look_up(templates, tables["cell_rise"], conditions)
-
-        # A port with a single rising_edge group gives both sides
-        for transition in ("rise", "fall"):
-            for clock in {key[2] for key in arcs if key[1] == name}:
-                late = arcs.get(("output_max", name, clock, transition))
-                early = arcs.get(("output_min", name, clock, transition))
-                if late is not None and early is None:
-                    arcs[("output_min", name, clock, transition)] = late
-    return arcs
+    return pins
 
 
 # Pin order and sample
@@ -179,9 +108,9 @@ def read_pin_order(path):
 
 
 def select(args):
-    templates, pins = read_liberty(args.liberty)
+    pins = read_liberty(args.liberty)
     order = read_pin_order(args.pin_order)
-    rows = ["edge\tport\tdirection\tclock"]
+    rows = ["edge\tport\tdirection\tclock\tsampled"]
     for edge in ("north", "east", "south", "west"):
         for direction in ("input", "output"):
             candidates = []
@@ -197,120 +126,119 @@ def select(args):
                 if len(clocks) == 1:
                     candidates.append((name, clocks.pop()))
 
-            # Take the first, the middle and the last port of the edge
+            # Compare every port, and show the first, the middle and the last of the edge in the table
             if candidates:
                 picks = sorted({0, len(candidates) // 2, len(candidates) - 1})[:args.per_edge]
-                rows += [f"{edge}\t{candidates[index][0]}\t{direction}\t{candidates[index][1]}" for index in picks]
-                say(f"{edge} {direction}s: {', '.join(candidates[index][0] for index in picks)}")
+                rows += [f"{edge}\t{name}\t{direction}\t{clock}\t{'yes' if index in picks else 'no'}"
+                         for index, (name, clock) in enumerate(candidates)]
+                say(f"{edge} {direction}s: {len(candidates)}, shown {', '.join(candidates[index][0] for index in picks)}")
             elif any(row["edge"] == edge for row in order):
                 say(f"{edge} {direction}s: none with a clock arc")
     Path(args.out).write_text("\n".join(rows) + "\n")
     say(f"wrote {len(rows) - 1} ports to {args.out}")
 
 
-# Timing against the block
+# Timing against sign-off
 
-def read_block(path):
-    values = {}
-    conditions = {}
-    for line in Path(path).read_text().splitlines():
-        if line.startswith("#"):
-            match = re.match(r"#\s*(\w+)\s*=\s*(\S+)", line)
-            if match:
-                conditions[match.group(1)] = float(match.group(2))
+def read_slacks(path):
+    """{port: {check: worst of rise and fall, ps}} and the design's worst slacks, from a table of the view step."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t")[0] != "port":
+        fail(f"{path} is no table of port slacks")
+    slacks = {}
+    worst = None
+    for line in lines[1:]:
+        if not line.strip():
             continue
-        if not line.strip() or line.startswith("kind\t"):
+        port, *values = line.split("\t")
+        values = [float(value) if value else None for value in values + [""] * (4 - len(values))]
+        if port == "worst":
+            worst = {"setup": values[0], "hold": values[2]}
             continue
-        kind, port, clock, transition, value = line.split("\t")
-        values[(kind, port, clock, transition)] = float(value)
-    return values, conditions
+        slacks[port] = {}
+        for check, pair in zip(CHECKS, (values[0:2], values[2:4])):
+            known = [value for value in pair if value is not None]
+            slacks[port][check] = min(known) if known else None
+    if not slacks:
+        fail(f"{path} holds no port")
+    return slacks, worst
+
+
+def tolerance(reference, port, clock):
+    bound = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(reference))
+    for known_clock, pattern, known in KNOWN_DEVIATIONS:
+        if clock == known_clock and fnmatch.fnmatchcase(port, pattern):
+            bound = max(bound, known)
+    return bound
 
 
 def timing(args):
-    timed_models = {name: path for name, path in (args.model_timing or [])}
+    listed = {}
+    for line in Path(args.ports).read_text().splitlines()[1:]:
+        if line.strip():
+            edge, port, _, clock, sampled = line.split("\t")
+            listed[port] = (edge, clock, sampled == "yes")
+    if not listed:
+        fail(f"{args.ports} lists no port")
     rows = []
     failures = 0
-    for corner, liberty, block in args.corner:
-        templates, pins = read_liberty(liberty)
-        measured, conditions = read_block(block)
-        if not measured:
-            fail(f"{block} holds no timing of the block")
-        timed = {}
-        if corner in timed_models:
-            timed, _ = read_block(timed_models[corner])
-            if not timed:
-                fail(f"{timed_models[corner]} holds no timing of the model")
-        lookup = {
-            "related_pin_transition": conditions.get("clock_slew_ps", 0.0),
-            "constrained_pin_transition": conditions.get("data_slew_ps", 0.0),
-            "input_net_transition": conditions.get("clock_slew_ps", 0.0),
-            "total_output_net_capacitance": conditions.get("load_ff", 0.0),
-        }
-        model = model_arcs(templates, pins, lookup)
-        edges = {}
-        if args.ports:
-            for line in Path(args.ports).read_text().splitlines()[1:]:
-                edge, port, *_ = line.split("\t")
-                edges[port] = edge
-        say(f"{corner}: {len(measured)} figures of the block against {liberty}")
+    compared = 0
+    for corner, signoff_path, model_path in args.corner:
+        signoff, _ = read_slacks(signoff_path)
+        model, _ = read_slacks(model_path)
+        say(f"{corner}: {len(listed)} ports, sign-off's slacks from {signoff_path}, the model's from {model_path}")
 
-        # Every figure of the block needs the model's arc, and every sampled port arc of the model a figure
-        keys = set(measured)
-        keys |= {key for key in model if key[1] in edges or key[0].startswith("insertion")}
-        for key in sorted(keys, key=lambda key: (edges.get(key[1], "clock"), key[1], key[0], key[3])):
-            kind, port, clock, transition = key
-            block_value = measured.get(key)
-            library_value = model.get(key)
-            timed_value = timed.get(key) if corner in timed_models and not kind.startswith("insertion") else None
-            compared = [library_value] + ([timed_value] if corner in timed_models and not kind.startswith("insertion") else [])
-            if block_value is None or None in compared:
-                difference = None
-                verdict = "FAIL"
-            else:
-                difference = max((value - block_value for value in compared), key=abs)
-                verdict = "pass" if abs(difference) <= max(TOLERANCE_PS, TOLERANCE_SHARE * abs(block_value)) else "FAIL"
-            if verdict == "FAIL":
-                failures += 1
-            rows.append((corner, edges.get(port, "clock"), port, clock, f"{kind.replace('_', ' ')} {transition}",
-                         library_value, timed_value, block_value, difference, verdict))
-            shown = [f"{value:.2f}" if value is not None else "none"
-                     for value in (library_value, timed_value, block_value, difference)]
-            timed_text = f", model timed {shown[1]} ps" if timed_value is not None else ""
-            say(f"{corner} {port} {kind} {transition} ({clock}): Liberty {shown[0]} ps{timed_text}, "
-                f"block {shown[2]} ps, difference {shown[3]} ps, {verdict}")
+        # Every listed port needs both figures of each check that either side times
+        worst = {}
+        for port in sorted(listed, key=lambda name: (listed[name][0], name)):
+            edge, clock, sampled = listed[port]
+            for check in CHECKS:
+                reference = signoff.get(port, {}).get(check)
+                found = model.get(port, {}).get(check)
+                if reference is None and found is None:
+                    continue
+                compared += 1
+                if reference is None or found is None:
+                    difference = None
+                    verdict = "FAIL"
+                else:
+                    difference = found - reference
+                    verdict = "pass" if abs(difference) <= tolerance(reference, port, clock) else "FAIL"
+                    spread = worst.setdefault((edge, clock, check), {"low": (0.0, ""), "high": (0.0, "")})
+                    spread["low"] = min(spread["low"], (difference, port))
+                    spread["high"] = max(spread["high"], (difference, port))
+                failures += verdict == "FAIL"
+                if sampled or verdict == "FAIL":
+                    rows.append((corner, edge, port, check, reference, found, difference, verdict))
+                    shown = [f"{value:.2f}" if value is not None else "none" for value in (reference, found, difference)]
+                    say(f"{corner} {port} {check}: sign-off {shown[0]} ps, model {shown[1]} ps, "
+                        f"difference {shown[2]} ps, {verdict}")
+
+        # The range of differences of each edge, clock and check over all its ports
+        for (edge, clock, check), spread in sorted(worst.items()):
+            (low, low_port), (high, high_port) = spread["low"], spread["high"]
+            say(f"{corner} {edge} {clock} {check}: differences from {low:+.2f} ps ({low_port or 'none'}) "
+                f"to {high:+.2f} ps ({high_port or 'none'})")
 
     if args.table:
         write_table(args.table, rows)
         say(f"wrote {args.table}")
-    tolerance = f"{TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%}"
+    limit = f"{TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%}"
     if failures:
-        say(f"FAIL, {failures} of {len(rows)} model figures differ from the block by more than {tolerance}")
+        say(f"FAIL, {failures} of {compared} model slacks differ from sign-off's by more than {limit} "
+            "or the bound of a known deviation")
         sys.exit(1)
-    say(f"PASS, {len(rows)} model figures within {tolerance} of the block")
+    say(f"PASS, {compared} model slacks within {limit} of sign-off's, or within the bound of a known deviation")
 
 
 def write_table(path, rows):
-    """One line per port and figure, rise and fall side by side, as a simple reStructuredText table."""
-    lines = {}
-    for corner, edge, port, clock, figure, library_value, timed_value, block_value, difference, verdict in rows:
-        kind, transition = figure.rsplit(" ", 1)
-        kind = FIGURES.get(kind, kind)
-        line = lines.setdefault((corner, edge, port, clock, kind), {"verdict": "pass", "worst": 0.0})
-        line[transition] = (library_value, block_value)
-        if verdict != "pass":
-            line["verdict"] = "over"
-        if difference is not None and abs(difference) > abs(line["worst"]):
-            line["worst"] = difference
-
-    def pair(line, index):
-        values = [line[transition][index] for transition in ("rise", "fall") if transition in line]
-        return " / ".join("none" if value is None else f"{value:.1f}" for value in values)
-
-    header = ["Corner", "Edge", "Port", "Clock", "Figure", "Model (ps)", "Block (ps)", "Worst (ps)"]
+    """One line per port and check, as a simple reStructuredText table."""
+    header = ["Corner", "Edge", "Port", "Check", "Sign-off (ps)", "Model (ps)", "Difference (ps)"]
     body = []
-    for (corner, edge, port, clock, kind), line in lines.items():
-        worst = f"{round(line['worst'], 2) + 0.0:.2f}" + ("" if line["verdict"] == "pass" else " over")
-        body.append([corner, edge, f"``{port}``", clock, kind, pair(line, 0), pair(line, 1), worst])
+    for corner, edge, port, check, reference, found, difference, verdict in rows:
+        values = [f"{value:.1f}" if value is not None else "none" for value in (reference, found)]
+        gap = "none" if difference is None else f"{round(difference, 2) + 0.0:.2f}"
+        body.append([corner, edge, f"``{port}``", check] + values + [gap + ("" if verdict == "pass" else " over")])
     widths = [max(len(row[column]) for row in [header] + body) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
 
@@ -318,6 +246,53 @@ def write_table(path, rows):
         return "  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip()
 
     Path(path).write_text("\n".join([rule, text(header), rule] + [text(row) for row in body] + [rule]) + "\n")
+
+
+# Stand-alone constraints against sign-off
+
+def value(worst, check):
+    found = (worst or {}).get(check)
+    return "none" if found is None else f"{found:.1f}"
+
+
+def standalone(args):
+    faults = 0
+    compared = 0
+    for case, signoff_path, standalone_path in args.case:
+        signoff, signoff_worst = read_slacks(signoff_path)
+        alone, alone_worst = read_slacks(standalone_path)
+        differences = []
+        for port in sorted(signoff):
+            for check in CHECKS:
+                reference = signoff[port][check]
+                found = alone.get(port, {}).get(check)
+                if reference is None and found is None:
+                    continue
+                compared += 1
+                if reference is None or found is None:
+                    faults += 1
+                    say(f"FAIL {case} {port} {check}: sign-off {reference}, hand-off constraints {found}")
+                    continue
+                differences.append(abs(found - reference))
+                if abs(found - reference) > STANDALONE_PS:
+                    faults += 1
+                    say(f"FAIL {case} {port} {check}: sign-off {reference:.3f} ps, hand-off constraints {found:.3f} ps")
+        for check in CHECKS:
+            reference = (signoff_worst or {}).get(check)
+            found = (alone_worst or {}).get(check)
+            compared += 1
+            if reference is None or found is None or abs(found - reference) > STANDALONE_PS:
+                faults += 1
+                say(f"FAIL {case} worst {check}: sign-off {reference}, hand-off constraints {found}")
+        worst_gap = max(differences, default=0.0)
+        worst = ", ".join(f"worst {check} {value(alone_worst, check)} ps against {value(signoff_worst, check)} ps"
+                          for check in CHECKS)
+        say(f"{case}: {len(differences)} port checks, largest difference {worst_gap:.3f} ps, {worst}")
+    if faults:
+        say(f"FAIL, {faults} of {compared} slacks of the hand-off netlist, SPEF and constraints differ from sign-off's "
+            f"by more than {STANDALONE_PS:g} ps")
+        sys.exit(1)
+    say(f"PASS, {compared} slacks of the hand-off netlist, SPEF and constraints within {STANDALONE_PS:g} ps of sign-off's")
 
 
 # Top level around the model
@@ -428,18 +403,20 @@ def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the pin order and the block's timing.")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("select", help="sample ports of each edge that have clock arcs in a model")
+    command = commands.add_parser("select", help="list the ports of each edge that have clock arcs in a model")
     command.add_argument("--liberty", required=True)
     command.add_argument("--pin-order", required=True)
     command.add_argument("--per-edge", type=int, default=3)
     command.add_argument("--out", required=True)
 
-    command = commands.add_parser("timing", help="compare model arcs with the block's own timing")
-    command.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIBERTY", "BLOCK"))
-    command.add_argument("--model-timing", nargs=2, action="append", metavar=("NAME", "TIMED"),
-                         help="the same figures timed on the model in a top level")
-    command.add_argument("--ports", help="the sampled ports, for their edges")
+    command = commands.add_parser("timing", help="compare the model's port slacks in a top level with sign-off's")
+    command.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "SIGNOFF", "MODEL"),
+                         help="port slacks of the block as sign-off times it, and of the model in a top level")
+    command.add_argument("--ports", required=True, help="the sampled ports, with their edges")
     command.add_argument("--table", help="reStructuredText table to write")
+
+    command = commands.add_parser("standalone", help="compare the hand-off netlist, SPEF and constraints with sign-off")
+    command.add_argument("--case", nargs=3, action="append", required=True, metavar=("NAME", "SIGNOFF", "STANDALONE"))
 
     command = commands.add_parser("wrapper", help="write a top level that holds one instance of the model")
     command.add_argument("--netlist", required=True)
@@ -456,15 +433,11 @@ def main():
         path = getattr(args, name, None)
         if path and not Path(path).is_file():
             fail(f"{path} is missing")
-    if args.command == "timing":
-        for _, liberty, block in args.corner:
-            for path in (liberty, block):
-                if not Path(path).is_file():
-                    fail(f"{path} is missing")
-        for _, path in args.model_timing or []:
+    for _, *paths in getattr(args, "corner", None) or getattr(args, "case", None) or []:
+        for path in paths:
             if not Path(path).is_file():
                 fail(f"{path} is missing")
-    {"select": select, "timing": timing, "wrapper": wrapper, "pins": pins}[args.command](args)
+    {"select": select, "timing": timing, "standalone": standalone, "wrapper": wrapper, "pins": pins}[args.command](args)
 
 
 try:

@@ -38,23 +38,24 @@ def statements(text):
 
 
 def read_arrivals(path):
+    """{clock: (reference pin, late ps, early ps)} as the view step measured them."""
     arrivals = {}
     for line in Path(path).read_text().splitlines():
         if not line.strip() or line.startswith("clock\t"):
             continue
-        clock, mean, *_ = line.split("\t")
-        arrivals[clock] = float(mean)
+        clock, reference, late, early, *_ = line.split("\t")
+        arrivals[clock] = (reference, float(late), float(early))
     if not arrivals:
         fail(f"{path} holds no clock arrival")
     return arrivals
 
 
 def number(value):
-    return f"{value:.1f}"
+    return f"{value:.3f}"
 
 
 def port_delay(words, edges, arrivals, mode_name):
-    """Replace the arrival words by the clock and add the mean arrival to the budget."""
+    """Replace the arrival words by the clock, and add the reference register's arrival to the budget."""
     command = words[0]
     clock = None
     rest = []
@@ -72,17 +73,24 @@ def port_delay(words, edges, arrivals, mode_name):
     if clock not in arrivals:
         fail(f"no arrival of {clock} was measured in {mode_name}")
 
-    # Count inputs after the mean arrival and outputs before it, as a reference pin at the mean would
+    # The timer takes the reference register's late arrival for -max and its early arrival for -min, on inputs
+    # and outputs alike, so each side gets its own number.
     values = [index for index, word in enumerate(rest) if re.fullmatch(r"-?\d+(\.\d+)?", word)]
     if len(values) != 1:
         fail(f"cannot find the budget in: {' '.join(words)}")
     budget = float(rest[values[0]])
-    mean = arrivals[clock]
-    rest[values[0]] = number(budget + mean if command == "set_input_delay" else budget - mean)
-    return [command, "-clock", clock] + rest
+    sides = [word for word in rest if word in ("-max", "-min")] or ["-max", "-min"]
+    others = [word for index, word in enumerate(rest) if index != values[0] and word not in ("-max", "-min")]
+    _, late, early = arrivals[clock]
+    lines = []
+    for side in sides:
+        arrival = late if side == "-max" else early
+        value = budget + arrival if command == "set_input_delay" else budget - arrival
+        lines.append(" ".join([command, "-clock", clock, side, number(value)] + others))
+    return lines
 
 
-def convert(source, arrivals, drop_driving_cell, drop_derates, clocks_only):
+def convert(source, arrivals, drop_driving_cell, clocks_only):
     variables = {}
     edges = {}
     paragraphs = [[]]
@@ -121,13 +129,11 @@ def convert(source, arrivals, drop_driving_cell, drop_derates, clocks_only):
 
             if drop_driving_cell and stripped.startswith("set_driving_cell"):
                 continue
-            if drop_derates and stripped.startswith("set_timing_derate"):
-                continue
             words = stripped.split(" ")
             if words[0] in PORT_DELAYS and any(word.startswith("{*}$") for word in words):
                 if clocks_only:
                     continue
-                stripped = " ".join(port_delay(words, edges, arrivals, source.name))
+                stripped = "\n".join(port_delay(words, edges, arrivals, source.name))
 
             if "$" in stripped or re.search(r"\b(source|at_mean_arrival|mean_clock_arrival)\b", stripped):
                 fail(f"cannot write this line so that it stands alone: {stripped}")
@@ -151,11 +157,10 @@ def main():
     parser = argparse.ArgumentParser(description="Write a mode's constraints with the port budgets as numbers.")
     parser.add_argument("--sdc", required=True, help="the mode's constraints in flow/constraints")
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--arrivals", help="mean clock arrivals of the mode at the corner, as written by the view step")
+    parser.add_argument("--arrivals", help="the reference registers' clock arrivals of the mode at the corner, as the view step wrote them")
     parser.add_argument("--out", required=True)
     parser.add_argument("--clocks-only", action="store_true", help="leave the port delays out, to measure the arrivals")
     parser.add_argument("--no-driving-cell", action="store_true", help="leave set_driving_cell out, for the timing models")
-    parser.add_argument("--no-derate", action="store_true", help="leave set_timing_derate out, for the timing models")
     args = parser.parse_args()
 
     source = Path(args.sdc)
@@ -165,20 +170,21 @@ def main():
         fail("--arrivals is needed unless --clocks-only is given")
     arrivals = read_arrivals(args.arrivals) if args.arrivals else {}
 
-    body = convert(source, arrivals, args.no_driving_cell, args.no_derate, args.clocks_only)
+    body = convert(source, arrivals, args.no_driving_cell, args.clocks_only)
     lines = body.splitlines()
     title = lines[0] if lines and lines[0].startswith("#") else f"# {source.stem}"
     header = [f"{title}, {args.corner} corner", "",
               f"# Generated by scripts/write_handoff_sdc.py from {source.as_posix()}; edit that file instead."]
     if args.clocks_only:
-        header.append("# Clocks, modes, loads and derates only, for measuring the clock arrivals.")
+        header.append("# Clocks, modes, loads and derates only, without port delays.")
     else:
-        means = ", ".join(f"{clock} {number(value)} ps" for clock, value in sorted(arrivals.items()))
-        header.append(f"# The port budgets count from the mean clock arrival at the registers at {args.corner}, "
-                      f"written in as numbers: {means}.")
-    if args.no_driving_cell or args.no_derate:
-        left = [name for name, flag in (("set_driving_cell", args.no_driving_cell), ("set_timing_derate", args.no_derate)) if flag]
-        header.append(f"# {' and '.join(left)} left out, for the timing models.")
+        header.append(f"# The port budgets count from the clock arrival at each clock's reference register at {args.corner}, "
+                      "as sign-off")
+        header.append("# takes it: the late arrival for -max and the early arrival for -min, written in as numbers.")
+        header += [f"#   {clock}: {reference}, {number(late)} ps late, {number(early)} ps early"
+                   for clock, (reference, late, early) in sorted(arrivals.items())]
+    if args.no_driving_cell:
+        header.append("# set_driving_cell left out, for the timing models.")
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(header) + "\n" + "\n".join(lines[1:]) + "\n")
