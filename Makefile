@@ -20,7 +20,7 @@ FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
 .PHONY: all eco-sources ci check-reference check-design check-early check-floorplan check-cases check-layout model signoff \
-	signoff-1.0 release release-1.0 eco check-design-1.1 check-layout-1.1 views-1.1 check-views-1.1 eco-mutants eco-bench-1-0-fails clean
+	signoff-1.0 release release-1.0 eco check-design-1.1 check-layout-1.1 views-1.1 check-views-1.1 eco-mutants eco-bench-1-0-fails eco-proofs clean
 
 all: place
 
@@ -42,8 +42,8 @@ check-cases: platform
 	$(PYTHON) tests/expect_failures.py
 
 # Continuous integration, the README's test command
-ci: check-cases check-design check-reference place equivalence equivalence-bad mutant-equivalence mutant-equivalence-bad \
-	mutant-105-proof mutant-105-proof-bad check-early check-floorplan
+ci: check-cases check-design-1.1 check-reference place equivalence equivalence-bad mutant-equivalence-1.1 \
+	mutant-equivalence-bad check-early check-floorplan
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(DFT_DIR)/scan_netlist.v
 	$(MAKE) --no-print-directory reset-sim
 
@@ -156,8 +156,11 @@ eco-bench-1-0-fails: $(ECO_STAMP)
 	grep "hclk at 2.10 clk_core periods: first read after hresetn in cycle 2 of a read, pass 0, gives 0" \
 		$(ECO_OLD_BENCH)/resets.log
 
+# Own proofs and mutant runs of the changed handshake, outside CI for their time
+eco-proofs: handshake-proof handshake-proof-bad eco-mutants eco-bench-1-0-fails mutant-equivalence-1.1
+
 # Whole sign-off of release 1.1, the current release
-signoff: eco-final check-layout-1.1 views-1.1 check-views-1.1
+signoff: eco-final check-layout-1.1 eco-proofs views-1.1 check-views-1.1
 	signoff run $(CONFIG_1_1) --out $(BUILD)/signoff/tlp_order_1_1 $(SIGNOFF_ARGS)
 
 # Release bars on the build that make signoff judged, with nothing pending
