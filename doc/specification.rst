@@ -1023,7 +1023,8 @@ judges every grant, credit return and register read. Sign-off runs it twelve tim
      - parking and passing by ro and ido, a non-posted park, completions against a parked write, a large
        write with a small one behind, one header credit with a re-issue and an ro head, park candidates
        of all four groups, a full group, starvation, park_en clear, every record slot, entry 1 against
-       parked and re-issued writes
+       parked and re-issued writes, and in each group a re-issue selection meeting a head that would park
+       on the same pool
    * - credit
      - completions without header credit, updates in grant cycles, two entries against one header or
        the data of one, header and data saturation, err_clear, data credit at and around every need

@@ -247,7 +247,140 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
    task automatic bus_read(input logic [11:0] address, output logic [31:0] data, output bit error);
      bit aborted;
      int waits;
-@@ -2958,7 +3091,7 @@
+@@ -2128,6 +2261,7 @@
+     drain(300, "the park cases");
+     test_park_slots();
+     test_park_entry_one();
++    test_park_reserved_pool();
+   endtask
+ 
+ 
+@@ -2434,6 +2568,124 @@
+   endtask
+ 
+ 
++  // Meet a re-issue selection and a park candidate of one pool in one cycle
++  // The pool holds no header credit until one update pays the record, the entry behind the park and the
++  // park itself, so the selection and the park candidate first meet in the cycle after the update.
++  task automatic test_park_reserved_pool();
++    int queues [4] = '{0, 1, 3, 4};
++    int queue;
++    int vc;
++    bit posted;
++    int light_kind;
++    int record;
++    int first;
++    int heavy;
++    int follower;
++    int after [2];
++    int returned;
++    int return_count;
++    longint heavy_arrival;
++    longint taken;
++    longint return_cycle;
++
++    foreach (queues[g]) begin
++      queue = queues[g];
++      vc = queue_vc(queue);
++      posted = (queue % 3 == 0);
++      light_kind = posted ? TYPE_MESSAGE : TYPE_MEMORY_READ;
++      note($sformatf("re-issue selection of %s against a head that would park", queue_name(queue)));
++      set_all_pools(POOL_TOPUP, 64, 2000);
++      set_pool(queue, POOL_NONE, 0, 0);
++      restart_core();
++
++      // Park a record and spend the only header credit on the entry behind it
++      give_credit(queue, 1, 0);
++      wait_updates();
++      record = send(data_kind(queue), vc, 1'b0, 1'b0, bucket_id(3), 4);
++      first = send(light_kind, vc, posted, 1'b0, bucket_id(5), 0);
++      expect_granted(first, 30, "header beside the first park");
++
++      // Queue a head that can only park and an entry that may follow it
++      heavy = send(data_kind(queue), vc, posted, 1'b0, bucket_id(7), 200);
++      follower = send(posted ? TYPE_MEMORY_WRITE : TYPE_CONFIG_WRITE, vc, posted, 1'b0, bucket_id(9), 1);
++      wait_cycles(12);
++      if (is_done(record) || is_done(heavy) || is_done(follower)) begin
++        fail($sformatf("%s grants without a header credit", queue_name(queue)));
++        continue;
++      end
++      heavy_arrival = live[heavy].accept_cycle;
++
++      // Pay the record, then watch grants and returns
++      give_credit(queue, 3, 10);
++      taken = -1;
++      return_cycle = -1;
++      return_count = 0;
++      returned = returned_total[queue];
++      for (int waited = 0; waited < 40 && (taken < 0 || cycle < taken + 10); waited++) begin
++        wait_cycles(1);
++        foreach (pipe[k]) begin
++          if (taken < 0 && pipe[k].pool == queue) begin
++            taken = pipe[k].taken_at;
++          end
++        end
++        if (returned_total[queue] != returned) begin
++          if (return_cycle >= 0) begin
++            fail($sformatf("%s returns credit at edges %0d and %0d", queue_name(queue), return_cycle, cycle));
++          end
++          return_cycle = cycle;
++          return_count = returned_total[queue] - returned;
++          returned = returned_total[queue];
++        end
++      end
++      if (taken < 0) begin
++        fail($sformatf("update of pool %0d not taken", queue));
++        continue;
++      end
++      note($sformatf("update taken at edge %0d, follower at %0d, record at %0d, %0d returns at %0d", taken,
++                     is_done(follower) ? grant_cycle[follower] : -1, is_done(record) ? grant_cycle[record] : -1,
++                     return_count, return_cycle));
++
++      // Expect the selection at taken + 1 and the park with its follower one cycle later
++      if (!is_done(follower) || grant_cycle[follower] != taken + 4) begin
++        fail($sformatf("entry behind the park taken at edge %0d, expected %0d",
++                       is_done(follower) ? grant_cycle[follower] : -1, taken + 4));
++      end
++      if (!is_done(record) || grant_cycle[record] != taken + 6) begin
++        fail($sformatf("record re-issued at edge %0d, expected %0d", is_done(record) ? grant_cycle[record] : -1,
++                       taken + 6));
++      end
++      if (return_cycle != taken + 5 || return_count != 2) begin
++        fail($sformatf("%0d credits of the park and its follower returned at edge %0d, expected 2 at %0d",
++                       return_count, return_cycle, taken + 5));
++      end
++      if (is_done(heavy)) begin
++        fail("parked head granted without data credit");
++      end
++
++      // Count the head's cycles without credit, with the first record's parking cycle
++      wait_cycles(8);
++      expect_counter(4 * queue + COUNTER_HELD_CREDIT, taken - heavy_arrival + 2, "cycles held by credit");
++      expect_counter(COUNTER_PARKS + g, 2, "parks before and after the selection");
++      expect_counter(COUNTER_REISSUES + g, 1, "re-issue of the first record");
++
++      // Spend the single header credit left after the reservation
++      after[0] = send(light_kind, vc, posted, 1'b0, bucket_id(11), 0);
++      after[1] = send(light_kind, vc, posted, 1'b0, bucket_id(13), 0);
++      expect_granted(after[0], 30, "header on the last header credit");
++      expect_held(after[1], 20, "header beyond the last header credit");
++      give_credit(queue, 2, 195);
++      expect_granted(after[1], 40, "header with a new header credit");
++      expect_granted(heavy, 40, "re-issue of the second record");
++      wait_quiet(100, "the reserved pool case");
++      wait_cycles(8);
++      expect_counter(4 * queue + COUNTER_ENQUEUED, 6, "headers of the reserved pool case");
++      expect_counter(4 * queue + COUNTER_GRANTED, 6, "grants of the reserved pool case");
++      expect_group_counters(g, 2, "the reserved pool case");
++    end
++    drain(300, "the reserved pool cases");
++  endtask
++
++
+   // Script data credit in updates of at most 255
+   function automatic void give_data(int pool, int amount);
+     int left;
+@@ -2958,7 +3210,7 @@
    endtask
  
  
@@ -256,7 +389,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
    task automatic fresh_read(logic [11:0] address, logic [31:0] value, output int waits);
      logic [31:0] data;
      bit error;
-@@ -2968,21 +3101,64 @@
+@@ -2968,21 +3220,64 @@
      if (error || aborted || data !== value) begin
        fail($sformatf("read of 0x%03h gives 0x%08h (error %0d), expected 0x%08h", address, data, error, value));
      end
@@ -324,7 +457,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
  
      note("known traffic, a reserved type and a stalled UIO completion queue");
      set_all_pools(POOL_TOPUP, 64, 2000);
-@@ -3027,22 +3203,21 @@
+@@ -3027,22 +3322,21 @@
          sequence_read(addresses[i], values[i], 0);
        end
        bus_sequence(1'b0, "back-to-back core reads");
@@ -359,7 +492,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
  
        // Show stray IDLE cycles and hold refused address phases in the wait states of core reads
        note("stray IDLE cycles and held address phases in the wait states of core reads");
-@@ -3067,6 +3242,16 @@
+@@ -3067,6 +3361,16 @@
          fail($sformatf("%0d stray IDLE cycles and %0d held address phases shown in wait states", ahb.idle_shown,
                         ahb.idle_held));
        end
@@ -376,7 +509,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
      end
      set_bus_period(nominal);
  
-@@ -3239,6 +3424,7 @@
+@@ -3239,6 +3543,7 @@
    bit pulse_core;
    int pulse_offset;
    bit pulse_done;
@@ -384,7 +517,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
  
    // Run one transfer while hresetn or rst_core_n falls in a chosen cycle of it
    // The offset counts from the hclk edge before the address phase: hclk edges for hresetn, which the slave
-@@ -3264,6 +3450,7 @@
+@@ -3264,6 +3569,7 @@
          end else begin
            repeat (pulse_offset) @(posedge hclk);
            set_bus_reset(1'b0);
@@ -392,7 +525,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
            repeat (bus_reset_cycles) @(posedge hclk);
          end
          pulse_done = 1'b1;
-@@ -3328,7 +3515,17 @@
+@@ -3328,7 +3634,17 @@
      bit aborted;
      int waits;
      int cut;
@@ -410,7 +543,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
      for (int step = 0; step < 4 * (read_length + 8); step++) begin
        int offset;
        offset = step % (read_length + 8);
-@@ -3337,21 +3534,42 @@
+@@ -3337,21 +3653,42 @@
          bus_stretch = core_period / 4.0;
          wait_bus_cycles(2);
        end
@@ -456,7 +589,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
      if (cut == 0 || cut == 4 * (read_length + 8)) begin
        fail($sformatf("%s: hresetn cut %0d reads", what, cut));
      end
-@@ -3452,6 +3670,206 @@
+@@ -3452,6 +3789,206 @@
      set_pool(0, POOL_TOPUP, 64, 2000);
    endtask
  
@@ -663,7 +796,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
    // Reset each domain alone, together, in traffic and inside register reads
    task automatic test_resets();
      int traffic [QUEUES] = '{20, 10, 10, 20, 10, 10, 10, 10};
-@@ -3465,7 +3883,7 @@
+@@ -3465,7 +4002,7 @@
      int okay_count;
      int queue_six;
      real ratio;
@@ -672,7 +805,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
  
      set_all_pools(POOL_TOPUP, 64, 2000);
      wait_core_up();
-@@ -3589,9 +4007,10 @@
+@@ -3589,9 +4126,10 @@
                     bus_reset_cycles));
      sweep_bus_reset_read(read_length, "hclk at 3.2 clk_core periods");
  
@@ -685,7 +818,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
      end
      foreach (ratios[i]) begin
        if (ratios[i] > 0.0) begin
-@@ -3602,6 +4021,12 @@
+@@ -3602,6 +4140,12 @@
      note("hresetn in each cycle of a CTRL write and its crossing");
      sweep_bus_reset_ctrl();
  
@@ -698,7 +831,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
      note("rst_core_n in each clk_core cycle of a counter read");
      last_offset = int'(real'(read_length + 7) * bus_period / core_period);
      error_count = 0;
-@@ -3646,6 +4071,9 @@
+@@ -3646,6 +4190,9 @@
      set_pool(2, POOL_TOPUP, 64, 2000);
      expect_granted(queue_six, 60, "completion after its pool's advertisement");
  
@@ -708,7 +841,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
      note("core reset at minimum length with updates offered at once");
      set_auto(traffic, 20, 20, ID_FEW, 8, 0);
      auto_enable = 1'b1;
-@@ -3946,10 +4374,6 @@
+@@ -3946,10 +4493,6 @@
    // Each domain meets its reset in its start state while the other runs. A core read follows in the first
    // cycle after hresetn and must not take an acknowledge left from the start state.
    task automatic start_apart();
@@ -719,7 +852,7 @@ diff -ru a/tb/tlp_order_tb.sv b/tb/tlp_order_tb.sv
      note("rst_core_n alone at minimum length from the start state");
      #(core_reset_ns);
      rst_core_n = 1'b1;
-@@ -3957,11 +4381,8 @@
+@@ -3957,11 +4500,8 @@
      wait_cycles(16);
      note("hresetn alone at minimum length from the start state");
      pulse_bus_reset(bus_reset_cycles);
