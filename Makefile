@@ -131,11 +131,11 @@ check-layout-1.1: eco-final
 ECO_VIEWS = FLOW_RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_BUILD)/handoff VIEWS_WORK=$(ECO_BUILD)/handoff_work \
 	PIN_ORDER=$(PIN_ORDER)
 
+# check-views writes the views first, in the same make
 views-1.1: eco-final
-	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
 
 check-views-1.1: views-1.1
-	$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
 
 # Mutants of the changed handshake on the patched copy, each killed by the bench or proved equivalent
 eco-mutants: $(ECO_STAMP) scripts/eco_mutants.py $(wildcard tests/eco_mutants/*.patch)
@@ -160,7 +160,7 @@ eco-bench-1-0-fails: $(ECO_STAMP)
 eco-proofs: handshake-proof handshake-proof-bad eco-mutants eco-bench-1-0-fails mutant-equivalence-1.1
 
 # Whole sign-off of release 1.1, the current release
-signoff: eco-final check-layout-1.1 eco-proofs views-1.1 check-views-1.1
+signoff: eco-final check-layout-1.1 eco-proofs views-1.1
 	signoff run $(CONFIG_1_1) --out $(BUILD)/signoff/tlp_order_1_1 $(SIGNOFF_ARGS)
 
 # Release bars on the build that make signoff judged, with nothing pending
