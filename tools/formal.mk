@@ -99,3 +99,51 @@ handshake-proof: eco-sources $(HANDSHAKE_INPUTS)
 handshake-proof-bad: $(HANDSHAKE_INPUTS)
 	$(call handshake_setup,$(FORMAL_DIR)/handshake_bad,release,rtl)
 	$(call formal_run,$(FORMAL_DIR)/handshake_bad,release_ratio_2_1,2,failed assertion handshake_harness.own_data)
+
+# Mutants of release 1.1 that the bench cannot kill, proved equal to the RTL at the ports
+ECO_MUTANT_RTL = tlp_sync.sv tlp_reset_sync.sv tlp_core_regs.sv tlp_ahb_slave.sv
+ECO_MUTANT_SOURCES = tests/formal/formal_crossing.sv tests/formal/handshake_bus_crossing.sv \
+	tests/formal/eco_mutant_path.sv tests/formal/eco_mutant_miter.sv tests/formal/clock_enable.v
+ECO_MUTANT_INPUTS = $(ECO_MUTANT_SOURCES) tools/formal_eco_mutants.sby
+ECO_MUTANT_PROOFS = lemma_2_3 lemma_3_4 lemma_16 edges_2_3 edges_3_4 edges_16
+
+# Prepare the miter of one mutant against release 1.1
+# Arguments: folder, mutant patch.
+# Both patched modules are renamed, so that the mutant copy can sit next to the reference in one design.
+define eco_mutant_setup
+	rm -rf $(1)
+	mkdir -p $(1)/eco $(1)/mutant/rtl
+	cp $(addprefix $(ECO_SRC)/rtl/,$(ECO_MUTANT_RTL)) $(1)/eco/
+	cp $(ECO_SRC)/rtl/tlp_ahb_slave.sv $(ECO_SRC)/rtl/tlp_core_regs.sv $(1)/mutant/rtl/
+	patch --no-backup-if-mismatch -p1 -d $(1)/mutant < $(2)
+	sed 's/^module tlp_ahb_slave (/module tlp_ahb_slave_mutant (/' $(1)/mutant/rtl/tlp_ahb_slave.sv \
+		> $(1)/mutant/tlp_ahb_slave_mutant.sv
+	sed 's/^module tlp_core_regs (/module tlp_core_regs_mutant (/' $(1)/mutant/rtl/tlp_core_regs.sv \
+		> $(1)/mutant/tlp_core_regs_mutant.sv
+	cp $(ECO_MUTANT_SOURCES) $(1)/
+	cp tools/formal_eco_mutants.sby $(1)/job.sby
+endef
+
+.PHONY: eco-mutant-proofs eco-mutant-proofs-bad
+
+# Unbounded equivalence of mutants 05 and 12 at every output, at each clock ratio of release 1.1
+# The lemma tasks prove in each copy that the core looks the open request up once at its address and that
+# the slave takes the data only after that and once the bus has settled. The edges tasks assume them and
+# prove the outputs equal. Each reach task claims that no read ends after the mutation has acted, and has
+# to fail.
+eco-mutant-proofs: eco-sources $(ECO_MUTANT_INPUTS)
+	$(call eco_mutant_setup,$(FORMAL_DIR)/eco_mutant_05,tests/eco_mutants/05_address_at_every_access.patch)
+	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_05,$(ECO_MUTANT_PROOFS),0,DONE (PASS, rc=0))
+	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_05,reach,2,failed assertion eco_mutant_miter.unreached)
+	$(call eco_mutant_setup,$(FORMAL_DIR)/eco_mutant_12,tests/eco_mutants/12_address_on_any_idle_cycle.patch)
+	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_12,$(ECO_MUTANT_PROOFS),0,DONE (PASS, rc=0))
+	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_12,reach,2,failed assertion eco_mutant_miter.unreached)
+
+# Same miter on mutant 06, which never loads the held address and has to return another register's value
+# The task compares the outputs alone, so that the difference shows on hrdata. Mutant 13 loads the read
+# data in every cycle, which the lemma on the settled data has to catch.
+eco-mutant-proofs-bad: eco-sources $(ECO_MUTANT_INPUTS)
+	$(call eco_mutant_setup,$(FORMAL_DIR)/eco_mutant_06,tests/eco_mutants/06_held_address_not_loaded.patch)
+	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_06,outputs_2_3,2,failed assertion eco_mutant_miter.hrdata_equal)
+	$(call eco_mutant_setup,$(FORMAL_DIR)/eco_mutant_13,tests/eco_mutants/13_data_outside_lookup.patch)
+	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_13,lemma_2_3,2,u_mutant.settled_data)
