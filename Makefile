@@ -138,8 +138,10 @@ views-1.1: eco-final
 check-views-1.1: views-1.1
 
 # Mutants of the changed handshake on the patched copy, each killed by the bench or proved equivalent
-eco-mutants: $(ECO_STAMP) scripts/eco_mutants.py $(wildcard tests/eco_mutants/*.patch)
-	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --mutants tests/eco_mutants --work $(ECO_BUILD)/mutants
+# Mutants 05 and 12 survive the bench and are proved equal at every port by eco-mutant-proofs.
+eco-mutants: $(ECO_STAMP) scripts/eco_mutants.py $(wildcard tests/eco_mutants/*.patch) eco-mutant-proofs
+	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --mutants tests/eco_mutants --work $(ECO_BUILD)/mutants \
+		--proved 05 12 --proof "make eco-mutant-proofs"
 
 # Release 1.1's bench on release 1.0's RTL, which has to fail the hresetn read sweep at 2 hclk
 ECO_OLD_BENCH = $(ECO_BUILD)/bench_on_1_0
@@ -157,11 +159,21 @@ eco-bench-1-0-fails: $(ECO_STAMP)
 		$(ECO_OLD_BENCH)/resets.log
 
 # Own proofs and mutant runs of the changed handshake, outside CI for their time
-eco-proofs: handshake-proof handshake-proof-bad eco-mutants eco-bench-1-0-fails mutant-equivalence-1.1
+eco-proofs: handshake-proof handshake-proof-bad eco-mutant-proofs eco-mutant-proofs-bad eco-mutants eco-bench-1-0-fails \
+	mutant-equivalence-1.1
 
 # Whole sign-off of release 1.1, the current release
 signoff: eco-final check-layout-1.1 eco-proofs views-1.1
 	signoff run $(CONFIG_1_1) --out $(BUILD)/signoff/tlp_order_1_1 $(SIGNOFF_ARGS)
+
+# Pictures of release 1.1 for the README: the routed block by kind of cell, and the cells that the ECO added
+runs/layout.png: $(ECO_FINAL_DEF) scripts/layout_picture.py
+	$(LAYOUT_SCRIPT) scripts/layout_picture.py --def $(ECO_FINAL_DEF) --config flow/config.mk --out $@ --color-by kind --width 640
+
+runs/layout_changes.png: $(ECO_FINAL_DEF) scripts/layout_picture.py
+	$(LAYOUT_SCRIPT) scripts/layout_picture.py --def $(ECO_FINAL_DEF) --config flow/config.mk --out $@ --color-by change \
+		--width 1200 --changes $(ECO_FLOW_WORK)/reports/asap7/tlp_order/base/eco_functional.rpt \
+		$(ECO_FLOW_WORK)/reports/asap7/tlp_order/base/5_5_eco_timing.rpt
 
 # Release bars on the build that make signoff judged, with nothing pending
 release:
@@ -170,9 +182,7 @@ release:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/dft $(BUILD)/platform $(BUILD)/signoff*
 
-# Pictures of the block for the README: the routed block by kind of cell, the placed block by unit
-runs/layout.png: $(FINAL_DEF) scripts/layout_picture.py
-	$(LAYOUT_SCRIPT) scripts/layout_picture.py --def $(FINAL_DEF) --config flow/config.mk --out $@ --color-by kind --width 640
+# Picture of release 1.0's placed block by unit, for the README
 
 runs/layout_units.png: $(PLACED_DEF) scripts/layout_picture.py
 	$(LAYOUT_SCRIPT) scripts/layout_picture.py --def $(PLACED_DEF) --config flow/config.mk --out $@ --color-by unit --width 1200

@@ -103,6 +103,8 @@ def main():
     parser.add_argument("--work", required=True, help="scratch folder for the mutated copies")
     parser.add_argument("--timeout", type=float, default=60.0, help="seconds per run before it counts as a hang")
     parser.add_argument("--only", nargs="*", default=[], help="names of the mutants to run, all by default")
+    parser.add_argument("--proved", nargs="*", default=[], help="numbers of mutants proved equivalent at the ports")
+    parser.add_argument("--proof", default="", help="the proof that covers them, for the log")
     parser.add_argument("--all-runs", action="store_true", help="run every run of a mutant after the first failure")
     args = parser.parse_args()
 
@@ -188,8 +190,17 @@ def main():
     if broken:
         log("FAIL: a mutant did not build")
         return 1
-    if survived:
-        log("FAIL: survivors need a better test")
+    # A survivor passes only as proved equivalent by a proof that the caller ran before
+    proved = [name for name in survived if name.split("_", 1)[0] in args.proved]
+    unproved = [name for name in survived if name not in proved]
+    for name in proved:
+        log(f"{name}: survives the bench and is proved equivalent at the ports ({args.proof})")
+    stale = [number for number in args.proved if not any(name.split("_", 1)[0] == number for name in survived)]
+    if stale:
+        log(f"FAIL: mutants {', '.join(stale)} are listed as proved but did not survive, so the list is stale")
+        return 1
+    if unproved:
+        log("FAIL: survivors need a better test or a proof")
         return 1
     log("PASS")
     return 0
