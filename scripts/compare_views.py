@@ -23,6 +23,13 @@ KNOWN_DEVIATIONS = [
     ("clk_core", "ing_desc1[[]*]", 10.0),
 ]
 
+# Differences on the safe side only, as (clock, port pattern, check, bound in ps that the model may lose)
+# Release 1.1's ECO gave the AHB address inputs new loads in the held address register, far from the old ones
+# on the same nets, and the lumped pin reads their hold up to 16 ps tighter than sign-off does.
+PESSIMISTIC_DEVIATIONS = [
+    ("hclk", "haddr[[]*]", "hold", 16.0),
+]
+
 # Hand-off constraints time every port exactly as sign-off does
 STANDALONE_PS = 0.5
 CHECKS = ("setup", "hold")
@@ -172,6 +179,15 @@ def tolerance(reference, port, clock):
     return bound
 
 
+def within(difference, reference, port, clock, check):
+    if abs(difference) <= tolerance(reference, port, clock):
+        return True
+    for known_clock, pattern, known_check, known in PESSIMISTIC_DEVIATIONS:
+        if clock == known_clock and check == known_check and fnmatch.fnmatchcase(port, pattern):
+            return -known <= difference < 0
+    return False
+
+
 def timing(args):
     listed = {}
     for line in Path(args.ports).read_text().splitlines()[1:]:
@@ -203,7 +219,7 @@ def timing(args):
                     verdict = "FAIL"
                 else:
                     difference = found - reference
-                    verdict = "pass" if abs(difference) <= tolerance(reference, port, clock) else "FAIL"
+                    verdict = "pass" if within(difference, reference, port, clock, check) else "FAIL"
                     spread = worst.setdefault((edge, clock, check), {"low": (0.0, ""), "high": (0.0, "")})
                     spread["low"] = min(spread["low"], (difference, port))
                     spread["high"] = max(spread["high"], (difference, port))

@@ -85,3 +85,24 @@ scheme = "qualified"
 from = ["u_core_regs.read_data"]
 to = ["u_ahb_slave.hrdata"]
 reason = "the core loads the read data with the acknowledge toggle and holds it until the next request, which the bus side raises only after it took the data on the synchronized acknowledge"
+
+# Hand-off views of release 1.1, committed by make views-commit and compared with the views just built
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/eco/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/eco/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/eco/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tlp_order_pins.tsv"
+built = "build/eco/handoff/tlp_order_pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/tlp_order.sha256"
+built = "build/eco/handoff/tlp_order.sha256"
