@@ -222,6 +222,47 @@ design.
        arbiter and egress landed away from their planned zones, as tlp_order Specification, section
        Floorplan, records.
      - ``runs/layout.png``, ``runs/layout_units.png``
+   * - 1.1, handshake
+     - With hclk under three clk_core periods, a read cut by a 2-cycle hresetn could leave the core's
+       acknowledge on its way, and the next read then ended with the cut read's value. Release 1.0 asked
+       for hresetn of 2 hclk or 12 clk_core cycles instead, which an AHB-Lite reset controller cannot know.
+     - high
+     - Release 1.1 makes the handshake two-phase. hresetn leaves the request level alone, so the next read
+       waits for the cut read's answer, and the address changes only with a new request. Done as a
+       functional ECO on release 1.0's routed layout (Run 21).
+     - ``+test=resets`` (hresetn of 2 hclk in every cycle of a read at 2.1, 2.8, 3.2 and 16 clk_core
+       periods, failing on release 1.0), ``make handshake-proof`` and ``make handshake-proof-bad``,
+       ``make eco-mutants``
+   * - 1.1, bench
+     - Three weaknesses of release 1.0's bench: dropping the ERROR-in-reset term of the slave's decode,
+       the first credit update after a core reset and a STATUS read after hresetn alone were covered only
+       indirectly.
+     - medium
+     - A direct test for each, each seen failing on its own mutant (14, 15 and 16 of the mutants of the
+       changed logic).
+     - ``+test=resets``, ``make eco-mutants``
+   * - 1.1, views
+     - The hand-off views were built but not committed, so nothing showed that a rebuild gives the same
+       views, and their models were nominal in clock-to-output and in the tree.
+     - medium
+     - The text views are committed under ``handoff/`` and compared by sign-off with the ones just built,
+       and the integration notes give the derates that the chip top applies to the models.
+     - sign-off's rebuilt check, ``make check-views-1.1``
+   * - 1.1, timing ECO
+     - The ECO stage triggered at zero slack, not at the flow's margins, and timed SS and FF only.
+     - low
+     - A new stage triggers at the margins and times SS, TT and FF (Run 20). The router's extraction reads
+       hold up to 1 ps looser than sign-off's on the scan hops, so the stage's +15.03 ps at FF reads
+       +14.5 ps at sign-off, which passes sign-off but lies 0.5 ps under the margin.
+     - Run 20, Run 21
+   * - 1.1, proof
+     - The handshake proof holds for steady clocks. With hclk free to wander between 3 and 4 clk_core
+       periods, a core reset that rises for only 2 clk_core cycles between two minimum-length pulses can
+       let the core answer a withdrawn request.
+     - low
+     - No change: the specification requires steady clocks, under which the proof holds. It gives no
+       minimum time for ``rst_core_n`` to stay high.
+     - ``make handshake-proof``
 
 Proposals not taken
 -------------------

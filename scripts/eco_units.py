@@ -86,8 +86,8 @@ def main():
                     continue
                 kind, name = words[0], words[1].replace("\\", "")
                 if kind == "added":
-                    unit = new_unit.get(name) or unit_of(name) or "fill and repair"
-                    if len(words) > 2 and words[2].startswith("FILLER"):
+                    unit = new_unit.get(name) or unit_of(name) or "timing repair"
+                    if len(words) > 2 and words[2].startswith(("FILLER", "DECAP")):
                         unit = "fill"
                     cells[(unit, "added")] += 1
                     cell_unit[name] = unit
