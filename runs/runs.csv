@@ -17,3 +17,7 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 14_drc_markers,working tree on 550dd8d,signoff drc,,,,,0,,stock grid 28256 stock-class markers in the windows against 69708; two via columns to M2 (P1) 62036 with the drop unchanged
 17_signoff_pass,9cdf789,release,0.066,0.000,0.013,,0,13867,make signoff and make release on a clean clone: SIGNOFF PASS; IR 2.61% and 2.57%; 3614 hold buffers; views compared within 0.77 ps
 18_release_1_0,88a94cb,release,0.066,0.000,0.013,,0,13867,make signoff and make release on a clean clone of the release commit: SIGNOFF PASS; figures equal to Run 17
+19_worst_paths,86fe3f6,signoff timing,0.066,0.000,0.013,,,,worst func path of each class on release 1.0: setup SS +65.6 ps reg-to-reg 22-cell chain; hold FF +13.4 ps scan hop and +13.9 ps into sb_lo
+20_eco_margins,86fe3f6,timing ECO,0.066,0.000,0.0145,,0,,margin ECO stage on release 1.0: 53 buffers added 1 resized 107 nets rerouted; stage FF hold 15.03 ps; sign-off hold 14.5 ps
+21_release_1_1_eco,b1b4cae,functional ECO,0.066,0.000,0.0145,,0,9927,release 1.1 on release 1.0's routed layout: 249 logic cells and 8 registers added 227 removed; proved equivalent to the changed RTL; margin ECO 64 buffers
+22_release_1_1_signoff,b1b4cae,signoff,0.066,0.000,0.0145,,0,9927,whole signoff of release 1.1's build: SIGNOFF PASS 30 checks; frozen 322 added 236 removed 0 moved 988 nets rerouted
