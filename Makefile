@@ -109,7 +109,8 @@ include tools/eco_1_1.mk
 CONFIG_1_1 = signoff/tlp_order_1_1.toml
 ECO_DFT = $(ECO_BUILD)/dft
 
-eco: eco-final
+# Release 1.0's flow owns the target eco (its margin ECO stage before the final step), so release 1.1's
+# layout is made by eco-final.
 
 # Sources, bench, coverage and mutants of the changed RTL
 check-design-1.1: $(ECO_DESIGN)

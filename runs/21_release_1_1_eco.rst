@@ -19,7 +19,7 @@ routed DEF is 89 MB, and the rebuild also shows every time that release 1.0 stil
 The stages
 ----------
 
-``make eco`` runs them in order (``tools/eco_1_1.mk``):
+``make eco-final`` runs them in order (``tools/eco_1_1.mk``):
 
 1. ``eco-sources`` applies ``eco/bench.patch`` and ``eco/rtl.patch`` to a copy under ``build/eco/src``.
 2. ``eco-synth`` synthesizes the copy with release 1.0's script and settings: 58,160 cells.
