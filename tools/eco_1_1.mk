@@ -21,6 +21,12 @@ ECO_FLOW_KEEP = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
 	3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb,\
 	-o $(ECO_RESULTS)/$(file))
 
+# On a clean checkout, release 1.0's final database is built first by its own steps
+$(ECO_START_NETLIST): $(ECO_START_ODB) ;
+
+$(ECO_START_ODB):
+	$(MAKE) --no-print-directory final
+
 # A register that the change renamed keeps its start cell
 ECO_PAIRS = "u_core_regs.state=u_core_regs.state[0]"
 
