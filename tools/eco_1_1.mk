@@ -16,9 +16,10 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) \
 	CLOCK_TREE_LIMITS="$(CLOCK_TREE_LIMITS)"
 # The routed database comes from the ECO stages, never from the flow's own earlier steps, which make takes as
-# done; the final steps still follow the routed database's date
+# done; the final steps still follow the routed database's date. The routed constraints are release 1.0's,
+# copied by the functional stage.
 ECO_FLOW_KEEP = $(foreach file,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
-	3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb,\
+	3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb 5_route.sdc,\
 	-o $(ECO_RESULTS)/$(file))
 
 # On a clean checkout, release 1.0's final database is built first by its own steps
