@@ -69,11 +69,13 @@ endef
 # Run SBY tasks side by side and hold each to the expected exit code and verdict
 # Arguments: folder, tasks, expected exit code of every task, a line that every task's log must hold.
 # Each task runs one solver, so at most four run at a time. Each task is an SBY run of its own, since one run
-# of several tasks counts every task's time budget from the start of the run, time in its queue included.
+# of several tasks counts every task's time budget from the start of the run, time in its queue included. Each
+# run names its folder, so that it keeps its status database there instead of one that all runs would share.
 define formal_run_tasks
 	echo "formal: tasks $(2) in $(1)"
 	status=0; start=$$(date +%s); \
-	(cd $(1) && printf '%s\n' $(2) | xargs -P 4 -I TASK sh -c 'sby -f job.sby TASK > TASK.log 2>&1') || status=$$?; \
+	(cd $(1) && printf '%s\n' $(2) | xargs -P 4 -I TASK sh -c 'sby -f -d job_TASK job.sby TASK > TASK.log 2>&1') \
+		|| status=$$?; \
 	echo "formal: tasks ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
 	failed=0; \
 	for task in $(2); do \
