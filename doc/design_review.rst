@@ -263,6 +263,16 @@ design.
      - No change: the specification requires steady clocks, under which the proof holds. It gives no
        minimum time for ``rst_core_n`` to stay high.
      - ``make handshake-proof``
+   * - 1.1, build
+     - The first ``make signoff`` of release 1.1 from a clean checkout stopped three times before sign-off:
+       a release 1.1 target ``eco`` had joined release 1.0's margin ECO target of the same name, the ECO's
+       final steps asked for constraints that only release 1.0's folder holds, and two queued handshake
+       proofs ran out of a time budget that counted from the start of a run of all tasks.
+     - medium
+     - Release 1.1's layout is ``eco-final``, built from release 1.0's final database, which ``make final``
+       builds when it is missing; the final steps take the routed constraints as done; each formal task is
+       an SBY run of its own.
+     - Run 23
 
 Proposals not taken
 -------------------
