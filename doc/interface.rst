@@ -286,6 +286,51 @@ read ends with OKAY.
 
 A write to CTRL is seen by a read of CTRL in the next transfer.
 
+When CTRL acts in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CTRL changes at one hclk edge, the CTRL edge. For a write it is the edge that ends the write's data
+phase, one hclk cycle after the edge that took its address phase, since CTRL transfers have no wait
+states. For ``hresetn`` it is the first hclk edge at which ``hresetn`` is low: CTRL holds 0x0000_0007
+from that edge while ``hresetn`` stays low. A CTRL access answered with ERROR writes nothing.
+
+Each bit reaches the core through its own two-stage synchronizer. Call e1 the first clk_core edge after
+the CTRL edge, e2 the next and so on. The core acts on the old value in the cycles that start up to e1
+and on the new value in the cycles that start at e3 and later. In the cycle that starts at e2 it acts on
+either, depending on the phase of the two clocks and on the delay of the crossing, which may be up to
+one clk_core period. Bits that change at one CTRL edge may therefore act one cycle apart, in either
+order. At the ports this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Bit
+     - Old value only
+     - Either value
+     - New value only
+   * - ro_en, ido_en
+     - grants on ``egr_*`` from edges up to e2
+     - grants on ``egr_*`` from e3
+     - grants on ``egr_*`` from e4 and later
+   * - park_en
+     - parks decided in cycles that start up to e1
+     - parks decided in the cycle that starts at e2
+     - parks decided in cycles that start at e3 and later
+   * - cnt_clear, err_clear
+     - counters and ERROR as up to e1
+     - held at 0, or not, in the cycle that starts at e2
+     - held at 0 while the bit is set, from the cycle that starts at e3
+
+In time, the core acts on a CTRL write at the earliest one hclk cycle and more than one clk_core cycle
+after the write's address phase, and at the latest one hclk cycle and 3 clk_core cycles after it. The
+grants on ``egr_*`` follow the new value at the latest one hclk cycle and 4 clk_core cycles after the
+address phase. For ``hresetn`` the same times count from the last hclk edge before it falls, since its
+CTRL edge is the next one. Over the specified hclk periods of 2.1 to 16 clk_core periods, the latest
+point is 5.1 to 19 clk_core cycles after the address phase in the core, and 6.1 to 20 at the ports.
+Software that needs a setting in force before some traffic waits that long after the write, or reads
+CTRL back and then waits 4 clk_core cycles.
+
 .. list-table:: STATUS, address 0x004, clk_core domain, read only
    :header-rows: 1
    :widths: 12 88
@@ -378,8 +423,8 @@ Timing relations
    * - a record parked in the cycle in which its entry left the queue, p, is taken by the switch core
        at edge
      - p + 7 or later
-   * - a CTRL bit written by a transfer whose data phase ends at an hclk edge acts in the core from
-     - the second or third clk_core edge after it
+   * - a CTRL bit that changes at an hclk edge, by a write or by ``hresetn``, acts in the core from
+     - the second or third clk_core edge after it (section When CTRL acts in the core)
    * - wait states of a read of STATUS, ERROR or a counter that finds no request open, back-to-back
        reads included
      - 3 or 4

@@ -539,7 +539,8 @@ wrapper (``tlp_sync``, two stages) or is held stable while a synchronized qualif
      - Crossing
    * - CTRL bits
      - hclk to clk_core
-     - one synchronizer per bit, without reset, so each bit acts alone
+     - one synchronizer per bit, without reset, so each bit acts alone, from the second or third clk_core
+       edge after the hclk edge at which CTRL changes
    * - read request level
      - hclk to clk_core
      - synchronizer
@@ -562,6 +563,16 @@ wrapper (``tlp_sync``, two stages) or is held stable while a synchronized qualif
 
 Crossing paths are bounded by a maximum delay of one clk_core period, and every qualified bus is taken
 at least one destination cycle after its qualifier is seen.
+
+CTRL crossing. CTRL changes at the hclk edge that ends a write's data phase, one hclk cycle after its
+address phase, or at the first hclk edge at which ``hresetn`` is low. The first stage of a bit's
+synchronizer takes the new value at the first clk_core edge after that, or at the second when the
+crossing's delay or the phase of the clocks puts it past the first. The core therefore acts on the new
+value from the second or third clk_core edge after the CTRL edge: at the earliest one hclk cycle and
+more than one clk_core cycle after the write's address phase, at the latest one hclk cycle and 3
+clk_core cycles after it. The grant path adds one cycle at ``egr_*``. The time in clk_core cycles thus
+grows with the ratio of the periods, from 5.1 cycles at an hclk of 2.1 clk_core periods to 19 at 16,
+and tlp_order Interface, section When CTRL acts in the core, states the bounds bit by bit at the ports.
 
 Two-phase read. A read of STATUS, ERROR or a counter runs as follows, with hreadyout low until the last
 step. The slave's request and the core's acknowledge are levels, and a request is open while they
