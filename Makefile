@@ -20,7 +20,8 @@ FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
 .PHONY: all eco-sources ci check-reference check-design check-early check-floorplan check-cases check-layout model signoff \
-	signoff-1.0 release release-1.0 eco check-design-1.1 check-layout-1.1 views-1.1 check-views-1.1 eco-mutants eco-bench-1-0-fails eco-proofs clean
+	signoff-1.0 release release-1.0 eco check-design-1.1 check-bench-1.111 check-layout-1.1 views-1.1 check-views-1.1 \
+	eco-mutants eco-bench-1-0-fails eco-proofs clean
 
 all: place
 
@@ -42,7 +43,7 @@ check-cases: platform
 	$(PYTHON) tests/expect_failures.py
 
 # Continuous integration, the README's test command
-ci: check-cases check-design-1.1 check-reference place equivalence equivalence-bad mutant-equivalence-1.1 \
+ci: check-cases check-design-1.1 check-bench-1.111 check-reference place equivalence equivalence-bad mutant-equivalence-1.1 \
 	mutant-equivalence-bad check-early check-floorplan
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(DFT_DIR)/scan_netlist.v
 	$(MAKE) --no-print-directory reset-sim
@@ -138,11 +139,22 @@ views-1.1: eco-final
 
 check-views-1.1: views-1.1
 
-# Mutants of the changed handshake on the patched copy, each killed by the bench or proved equivalent
+# Release 1.1's whole bench with clk_core at the 900 MHz grade's period, on a copy of the design description
+CORE_PERIOD = 1.25
+FAST_PERIOD = 1.111
+BENCH_FAST = $(ECO_BUILD)/bench_fast
+
+check-bench-1.111: $(ECO_DESIGN) scripts/bench_period.py
+	$(PYTHON) scripts/bench_period.py --design $(ECO_DESIGN) --config $(CONFIG_1_1) --period $(FAST_PERIOD) \
+		--out $(BENCH_FAST)
+	signoff run $(BENCH_FAST)/$(notdir $(CONFIG_1_1)) --only design,bench --out $(BUILD)/signoff_bench_fast
+
+# Mutants of the changed handshake and of the CTRL crossing on the patched copy, each killed by the bench at both
+# clk_core periods or proved equivalent
 # Mutants 05 and 12 survive the bench and are proved equal at every port by eco-mutant-proofs.
 eco-mutants: $(ECO_STAMP) scripts/eco_mutants.py $(wildcard tests/eco_mutants/*.patch) eco-mutant-proofs
 	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --mutants tests/eco_mutants --work $(ECO_BUILD)/mutants \
-		--proved 05 12 --proof "make eco-mutant-proofs"
+		--periods $(CORE_PERIOD) $(FAST_PERIOD) --proved 05 12 --proof "make eco-mutant-proofs"
 
 # Release 1.1's bench on release 1.0's RTL, which has to fail the hresetn read sweep at 2 hclk
 ECO_OLD_BENCH = $(ECO_BUILD)/bench_on_1_0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants of the release 1.1 read handshake."""
+"""Mutants of release 1.1's read handshake and CTRL crossing, each run at one or more clk_core periods."""
 
 import argparse
 import concurrent.futures
@@ -80,20 +80,28 @@ def copy_sources(source, copy):
         shutil.copytree(os.path.join(source, folder), os.path.join(copy, folder))
 
 
-# Build one copy and run its runs; stop at the first failing run unless every run is asked for
-def build_and_run(name, copy, top, files, runs, period, timeout, root, all_runs):
+# Build one copy and run its runs at each clk_core period; at a period, stop at the first failing run unless every
+# run is asked for
+def build_and_run(name, copy, top, files, runs, periods, timeout, root, all_runs):
     started = time.time()
     binary = build(copy, top, files, os.path.join(copy, "build.log"))
     if binary is None:
-        return {"name": name, "build": False, "failures": [], "seconds": time.time() - started}
-    failures = []
-    for index, plusargs in enumerate(runs):
-        problem = run_bench(binary, plusargs, period, os.path.join(copy, f"run{index:02d}.log"), timeout, root)
-        if problem:
-            failures.append((plusargs, problem))
-            if not all_runs:
-                break
+        return {"name": name, "build": False, "failures": {}, "seconds": time.time() - started}
+    failures = {}
+    for period in periods:
+        failures[period] = []
+        for index, plusargs in enumerate(runs):
+            log_path = os.path.join(copy, f"run{index:02d}_{period}.log")
+            problem = run_bench(binary, plusargs, period, log_path, timeout, root)
+            if problem:
+                failures[period].append((plusargs, problem))
+                if not all_runs:
+                    break
     return {"name": name, "build": True, "failures": failures, "seconds": time.time() - started}
+
+
+def killed_at(outcome):
+    return [period for period, failed in outcome["failures"].items() if failed]
 
 
 def main():
@@ -106,34 +114,38 @@ def main():
     parser.add_argument("--proved", nargs="*", default=[], help="numbers of mutants proved equivalent at the ports")
     parser.add_argument("--proof", default="", help="the proof that covers them, for the log")
     parser.add_argument("--all-runs", action="store_true", help="run every run of a mutant after the first failure")
+    parser.add_argument("--periods", nargs="*", type=float, default=[],
+                        help="clk_core periods in ns at which every mutant must be killed, the design's by default")
     args = parser.parse_args()
 
     root = os.getcwd()
     source = os.path.normpath(args.source)
     top, files, runs, period = read_design(os.path.join(source, "design.json"), source)
+    periods = args.periods if args.periods else [period]
     patches = sorted(name for name in os.listdir(args.mutants) if name.endswith(".patch"))
     if args.only:
         patches = [name for name in patches if name[:-len(".patch")] in args.only]
     if not patches:
         log(f"no mutant patches in {args.mutants}")
         return 1
-    log(f"{len(patches)} mutants, {len(runs)} runs each, clock {period} ns")
+    log(f"{len(patches)} mutants, {len(runs)} runs each, clk_core at {', '.join(f'{value} ns' for value in periods)}")
     os.makedirs(args.work, exist_ok=True)
 
     # Pass every run on the unmutated copy first
     log("building the unmutated copy")
     reference = os.path.join(args.work, "unmutated")
     copy_sources(source, reference)
-    result = build_and_run("unmutated", reference, top, files, runs, period, args.timeout, root, True)
+    result = build_and_run("unmutated", reference, top, files, runs, periods, args.timeout, root, True)
     if not result["build"]:
         log(f"FAIL: the unmutated copy does not build, see {reference}/build.log")
         return 1
-    if result["failures"]:
-        for plusargs, problem in result["failures"]:
-            log(f"FAIL: unmutated run '{plusargs}': {problem}")
+    if killed_at(result):
+        for period in killed_at(result):
+            for plusargs, problem in result["failures"][period]:
+                log(f"FAIL: unmutated run '{plusargs}' at {period} ns: {problem}")
         log("FAIL: the unmutated copy must pass every run")
         return 1
-    log(f"unmutated copy passes {len(runs)} runs in {result['seconds']:.0f} s")
+    log(f"unmutated copy passes {len(runs)} runs at each period in {result['seconds']:.0f} s")
 
     # Apply each patch to its own copy
     jobs = []
@@ -157,38 +169,54 @@ def main():
     # Build at most two copies at a time and run each
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=PARALLEL_BUILDS) as pool:
-        futures = {pool.submit(build_and_run, name, copy, top, files, runs, period, args.timeout, root,
+        futures = {pool.submit(build_and_run, name, copy, top, files, runs, periods, args.timeout, root,
                                args.all_runs): name for name, copy in jobs}
         for future in concurrent.futures.as_completed(futures):
             outcome = future.result()
             results[outcome["name"]] = outcome
             if not outcome["build"]:
                 log(f"{outcome['name']}: build failed")
-            elif outcome["failures"]:
-                plusargs, problem = outcome["failures"][0]
-                log(f"{outcome['name']}: killed by '{plusargs}' ({problem}) after {outcome['seconds']:.0f} s")
-            else:
-                log(f"{outcome['name']}: SURVIVED all {len(runs)} runs")
+                continue
+            for period in periods:
+                if outcome["failures"][period]:
+                    plusargs, problem = outcome["failures"][period][0]
+                    log(f"{outcome['name']}: killed at {period} ns by '{plusargs}' ({problem})")
+                else:
+                    log(f"{outcome['name']}: SURVIVED all {len(runs)} runs at {period} ns")
+            log(f"{outcome['name']}: done after {outcome['seconds']:.0f} s")
 
     # Summarize
-    killed = [name for name, copy in jobs if results[name]["build"] and results[name]["failures"]]
-    survived = [name for name, copy in jobs if results[name]["build"] and not results[name]["failures"]]
+    # A mutant counts as killed only when it is killed at every period; one that some period lets through is a
+    # survivor there and needs a better test.
+    killed = [name for name, copy in jobs if results[name]["build"] and len(killed_at(results[name])) == len(periods)]
+    partial = [name for name, copy in jobs
+               if results[name]["build"] and 0 < len(killed_at(results[name])) < len(periods)]
+    survived = [name for name, copy in jobs if results[name]["build"] and not killed_at(results[name])]
     broken = [name for name, copy in jobs if not results[name]["build"]]
     with open(os.path.join(args.work, "summary.txt"), "w") as handle:
         for name, copy in jobs:
             outcome = results[name]
             if not outcome["build"]:
                 handle.write(f"{name} build-failed\n")
-            elif outcome["failures"]:
-                for plusargs, problem in outcome["failures"]:
-                    handle.write(f"{name} killed '{plusargs}' {problem}\n")
-            else:
-                handle.write(f"{name} survived\n")
-    log(f"{len(killed)} killed, {len(survived)} survived, {len(broken)} failed to build, of {len(jobs)}")
+                continue
+            for period in periods:
+                if outcome["failures"][period]:
+                    for plusargs, problem in outcome["failures"][period]:
+                        handle.write(f"{name} {period} killed '{plusargs}' {problem}\n")
+                else:
+                    handle.write(f"{name} {period} survived\n")
+    log(f"{len(killed)} killed at every period, {len(partial)} killed at some, {len(survived)} survived, "
+        f"{len(broken)} failed to build, of {len(jobs)}")
     for name in survived:
         log(f"survivor: {name}")
+    for name in partial:
+        missed = [str(period) for period in periods if not results[name]["failures"][period]]
+        log(f"FAIL: {name} survives at {', '.join(missed)} ns")
     if broken:
         log("FAIL: a mutant did not build")
+        return 1
+    if partial:
+        log("FAIL: a mutant that one period lets through needs a better test")
         return 1
     # A survivor passes only as proved equivalent by a proof that the caller ran before
     proved = [name for name in survived if name.split("_", 1)[0] in args.proved]
