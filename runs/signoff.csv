@@ -3,7 +3,9 @@ tlp_order,bench_cycles,6375
 tlp_order,bench_empty_latency_cycles,4
 tlp_order,bench_grants_per_cycle,2
 tlp_order,bench_ingress_per_cycle,2
+tlp_order,bench_posted_drain_end_ns,7933.1
 tlp_order,bench_posted_drain_grants_per_cycle,2
+tlp_order,bench_posted_drain_start_ns,7871.9
 tlp_order,bench_workload_end_ns,7555
 tlp_order,bench_workload_start_ns,3805
 tlp_order,cell_area_um2,9926.69
