@@ -176,7 +176,7 @@ eco-proofs: handshake-proof handshake-proof-bad eco-mutant-proofs eco-mutant-pro
 	mutant-equivalence-1.1
 
 # Whole sign-off of release 1.1, the current release
-signoff: eco-final check-layout-1.1 eco-proofs views-1.1
+signoff: eco-final check-layout-1.1 eco-proofs views-1.1 check-bench-1.111
 	signoff run $(CONFIG_1_1) --out $(BUILD)/signoff/tlp_order_1_1 $(SIGNOFF_ARGS)
 
 # Pictures of release 1.1 for the README: the routed block by kind of cell, and the cells that the ECO added

@@ -273,6 +273,21 @@ design.
        builds when it is missing; the final steps take the routed constraints as done; each formal task is
        an SBY run of its own.
      - Run 23
+   * - 1.1, bench
+     - Release 1.1's testbench with clk_core at 1.111 ns fails both resets runs at cycle 819: a completion
+       with ro passes an older posted write after ``hresetn`` has returned CTRL to ro_en set, and the
+       testbench still forbids the pass. It noted a CTRL change when the task that made it returned, so
+       the reset value one hclk cycle after CTRL took it, and a sequence's writes after the whole
+       sequence. It gave a cleared relaxation six clk_core cycles from that point and a set one none, so
+       its window did not follow the ratio of the clocks. Release 1.0's testbench has the same window.
+     - medium
+     - tlp_order Interface, section When CTRL acts in the core, states the bounds from the hclk edge at
+       which CTRL changes, in clk_core edges. The testbench follows CTRL from the bus at every hclk edge,
+       judges each grant against every value that CTRL held from the fourth to the third clk_core edge
+       before it, and waits for a change until its latest point. The design is unchanged.
+     - ``make check-bench-1.111`` and sign-off's bench at 1.25 ns, the ordering run's CTRL crossing
+       phase at hclk of 2.1, 2.8, 3.2 and 16 clk_core periods, mutant 17 (ro_en two stages late) killed
+       at both periods by ``make eco-mutants``, Run 24
 
 Proposals not taken
 -------------------

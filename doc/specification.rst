@@ -1029,7 +1029,9 @@ judges every grant, credit return and register read. Sign-off runs it twelve tim
      - one header into each empty queue, two in one beat, posted writes and completions into empty
        queues, completions and requests beside a posted backlog in the banks
    * - ordering
-     - every row of the ordering table for both VCs, with the enables set and cleared
+     - every row of the ordering table for both VCs, with the enables set and cleared, then each CTRL bit
+       turned on and off against the edges of both clocks at hclk of 2.1, 2.8, 3.2 and 16 clk_core
+       periods (CTRL crossing below)
    * - park
      - parking and passing by ro and ido, a non-posted park, completions against a parked write, a large
        write with a small one behind, one header credit with a re-issue and an ro head, park candidates
@@ -1065,9 +1067,15 @@ judges every grant, credit return and register read. Sign-off runs it twelve tim
    * - random, seeds 1 and 2
      - twelve phases of random traffic, pools, CTRL values and a core reset
 
-All twelve runs pass, and they measure the rate and the empty-queue latency that this document states. RTL assertions check, among others, that window entry 0
-is valid whenever a queue holds an entry, that no pool goes below zero, that the scoreboard takes at most
-one write per cycle and that no record is selected twice.
+All twelve runs pass, and they measure the rate and the empty-queue latency that this document states.
+They also pass with clk_core at 1.111 ns, which ``make check-bench-1.111`` runs on a copy of the design
+description. The workload run prints the bounds of its steady phase and of the posted drain, in which
+queue 0's banks are read every cycle, as ``FIGURE workload_start_ns``, ``workload_end_ns``,
+``posted_drain_start_ns`` and ``posted_drain_end_ns``, so that a power window can be set on either.
+
+RTL assertions check, among others, that window entry 0 is valid whenever a queue holds an entry, that no
+pool goes below zero, that the scoreboard takes at most one write per cycle and that no record is selected
+twice.
 
 Reads back to back. The testbench's AHB-Lite master can pipeline transfers, so that each address phase
 ends the data phase of the transfer before it. The regs run reads eight core registers this way, with
@@ -1105,6 +1113,67 @@ At each ratio the run then reads the counter of cycles held by credit of the sta
 twelve times, one to four hclk cycles apart. That counter counts every cycle, so its value less the number
 of the read's lookup edge must be the same for every read. A holding register loaded at any other edge
 gives a value that moves with the phase of the two clocks.
+
+CTRL crossing
+~~~~~~~~~~~~~
+
+The testbench follows CTRL as the slave holds it. At every hclk edge it takes a CTRL write's data at the
+edge that ends the data phase, and the reset value at every edge with ``hresetn`` low, and it keeps the
+time of each change. It sees a grant at the clk_core edge after the one that drove it, and judges it
+against every value that CTRL held from the fourth to the third clk_core edge before. That is the bound of
+tlp_order Interface, section When CTRL acts in the core, in the testbench's count: after a change at hclk
+edge H, grants seen up to the third clk_core edge after H follow the old value, at the fourth either, from
+the fifth the new one. Where the two clocks' edges lie within 2 ps, both orders are allowed. A task that
+writes CTRL waits until the fifth edge after the change, so the wait follows both clocks. Passes of an
+older entry that park_en allows are judged against every value of park_en from that entry's ingress beat,
+since it may have parked at any edge since; the phase below bounds park_en exactly.
+
+At the end of the ordering run, each bit is turned on and off at hclk of 2.1, 2.8, 3.2 and 16 clk_core
+periods, at four phases of hclk against clk_core at each period. A posted write of VC0 waits for header
+credit throughout the ro_en, ido_en, cnt_clear and err_clear parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Bit
+     - Phase
+     - Check
+   * - ro_en
+     - completions with ro offered two a cycle behind the waiting write; ro_en cleared by a write, then
+       set by a write, and in a second pass set by ``hresetn``
+     - when cleared, a pass at every edge up to the third and none from the fifth; when set, the first
+       pass at the fourth or fifth edge
+   * - ido_en
+     - the same with reads with ido in another bucket
+     - the same
+   * - park_en
+     - in each of queues 1, 4, 0 and 3, eight heads without data credit, each followed by an entry that
+       may leave only in the cycle in which its head parks, so that each park shows as a grant; park_en
+       set and cleared by writes one hclk cycle apart, and set by ``hresetn``
+     - the first park at the fourth or fifth edge after the set, parks at every edge up to the third
+       after the clear and none from the fifth
+   * - cnt_clear
+     - a pipelined sequence sets cnt_clear, reads the waiting write's counter of cycles held by credit
+       twice, clears it and reads twice; that counter counts every cycle
+     - each read against its lookup edge: after the release, the count from the third or fourth edge
+       exactly; after the set, 0 from a lookup at the fifth edge
+   * - err_clear
+     - one header of a reserved type placed so that ERROR takes its event at the second or at the
+       fourth edge after err_clear is released
+     - the event at the second edge is lost and the one at the fourth kept; after err_clear is set
+       again, ERROR reads 0
+
+The run prints, for each hclk period, the edges of the first and last passes and the number of counter
+and ERROR reads that it bounded, and fails when fewer than half of them could be bounded. A read's lookup
+edge is the fourth clk_core edge after its address phase and the next read comes an hclk cycle later, so
+the set of cnt_clear and err_clear is judged at the fourth edge, where either value is allowed, and from
+the sixth; their release is judged exactly. The simulator takes the value at the first edge after H every
+time, so the late case is covered by the bound and not by a synchronizer model that varies. The phase fails
+a design in which any one bit has a synchronizer of four stages, one clk_core cycle past the latest point,
+at clk_core 1.25 and 1.111 ns, and passes one with three stages, which is a two-stage synchronizer whose
+first stage takes the value one edge late and lies within the bound. Mutant 17 of the handshake mutants
+keeps the four-stage case for ro_en.
 
 Reset coverage
 ~~~~~~~~~~~~~~
@@ -1208,7 +1277,7 @@ sweep, and CTRL after hresetn alone from the start state), a park_en copy that l
 during a core reset (the core reset CTRL sweep), a queue count that a core reset leaves set (the 128
 headers after a core reset, and the first traffic after rst_core_n alone from the start state), and a
 slave whose state hresetn leaves (the hresetn read sweep). The checks that this release adds were each
-seen to fail on a mutant of the read handshake (see Mutants of the read handshake).
+seen to fail on a mutant of the read handshake (see Mutants of the read handshake and the CTRL crossing).
 
 The hresetn read sweep also checks the minimum length of hresetn. ``+bus_reset_ratio=`` adds a sweep at
 one more hclk period, and ``+bus_reset_cycles=`` forces an hresetn of that many hclk cycles at every
@@ -1291,16 +1360,18 @@ edges apart, the checker found a port difference: a core reset of 4 hclk edges c
 the core's internal reset rose, so that the slave never saw it. Section Resets therefore takes both
 clocks at a steady period.
 
-Mutants of the read handshake
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants of the read handshake and the CTRL crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read handshake of this release has its own set of mutants beside the random draw of sign-off, one
-patch each in tests/eco_mutants, written against the patched copy of the RTL. ``make eco-mutants`` runs
-them with scripts/eco_mutants.py. The script first passes all twelve runs on the unmutated copy, then
-applies each patch to a copy of its own, builds the testbench with 4 threads, two copies at a time, and
-runs all twelve runs. A mutant is killed when a run fails or runs past 60 s. The script fails when a patch
-does not apply, a build fails, the unmutated copy fails a run, or a mutant survives. A full pass takes
-about 9 minutes, and 14 of the 16 mutants are killed.
+The read handshake of this release and the CTRL crossing have their own set of mutants beside the random
+draw of sign-off, one patch each in tests/eco_mutants, written against the patched copy of the RTL. ``make
+eco-mutants`` runs them with scripts/eco_mutants.py at clk_core 1.25 and 1.111 ns. The script first passes
+all twelve runs on the unmutated copy at both periods, then applies each patch to a copy of its own, builds
+the testbench with 4 threads, two copies at a time, and runs the twelve runs at each period. A mutant is
+killed at a period when a run fails or runs past 60 s, and counts as killed only when it is killed at both.
+The script fails when a patch does not apply, a build fails, the unmutated copy fails a run, a mutant
+survives at one period alone, or a mutant survives both without a proof. A full pass took 16 minutes beside
+a sign-off run, and 15 of the 17 mutants are killed at both periods.
 
 .. list-table::
    :header-rows: 1
@@ -1311,7 +1382,7 @@ about 9 minutes, and 14 of the 16 mutants are killed.
      - First check that fails
    * - 01 answered inverted
      - the slave takes a request as open when its levels match
-     - park, a counter read never ends
+     - ordering, a counter read never ends
    * - 02 start without answered
      - the slave toggles the request while one is open
      - resets, the first read after hresetn cuts a counter read ends a wait state early
@@ -1333,22 +1404,22 @@ about 9 minutes, and 14 of the 16 mutants are killed.
      - resets, the first read after hresetn returns the cut read's value
    * - 08 started stuck low
      - the slave never takes a read as started
-     - park, a counter read never ends
+     - ordering, a counter read never ends
    * - 09 data without started
      - a waiting read ends on the answer to the cut read's request
      - resets, the first read after hresetn returns the cut read's value
    * - 10 request as level
      - the core answers while the synchronized request is high, not on a toggle
-     - credit, an ERROR read never ends
+     - ordering, a counter read after cnt_clear is released gives a stale count
    * - 11 acknowledge stuck
      - the core never toggles the acknowledge
-     - park, a counter read never ends
+     - ordering, a counter read never ends
    * - 12 address on any idle cycle
      - the core loads the address in every idle cycle
      - survives, see below
    * - 13 data outside lookup
      - the core loads the holding register in every cycle
-     - regs, the counter that counts every cycle reads 2 away from its lookup edge
+     - ordering, a counter read after cnt_clear is released gives a count from after its lookup edge
    * - 14 no ERROR in core reset
      - a core read while the core is in reset is not an ERROR at decode
      - resets, a read around a core reset's release answers ERROR after 2 wait states, or OKAY with
@@ -1360,6 +1431,9 @@ about 9 minutes, and 14 of the 16 mutants are killed.
      - hresetn leaves hresp alone
      - resets, STATUS after hresetn in traffic, hresp high in the first cycle after hresetn cuts an
        ERROR response
+   * - 17 ro_en two stages late
+     - the synchronizer of ro_en has four stages, so ro_en acts one clk_core cycle past the latest point
+     - ordering, the CTRL crossing phase, a completion passes a posted write after ro_en was cleared
 
 Mutants 14, 15 and 16 stand for the three direct checks of this release: the ERROR answer of a core read
 while the core is in reset, the first credit update after a core reset, and STATUS in the first cycle after
