@@ -249,6 +249,10 @@ new posted-drain figures to ``runs/signoff.csv``; every other recorded figure st
     PASS  record       24 of 24 items passed
     SIGNOFF PASS tlp_order: 31 passed; not applicable: antenna, levels, faults
 
+Signoff's release run on the same build (``signoff run signoff/tlp_order_1_1.toml --release``, run alone
+after the whole run): SIGNOFF PASS, 31 checks, record 24 of 24. ``make ci`` on a clean clone of commit
+e6e0ee1 with an empty home folder passed in 11 minutes 43 seconds, ``check-bench-1.111`` included.
+
 The first run of the touched checks, on the testbench of commit 7032704 without the stamp sweep of the park
 run, had control mutants at 18 of 20: mutant 100, caught before by the random run with seed 1, survived
 once the new waits moved that run's traffic. With the stamp sweep the park run catches it. The figures of
@@ -270,6 +274,9 @@ It is left as released.
 
 Not run
 -------
+
+Two whole signoff runs started side by side were stopped by the machine for lack of memory and were run
+again one after the other; the README's note on ``make -j`` does not cover that.
 
 The layout was not rebuilt: the RTL and the layout scripts are unchanged, and sign-off judged the build of
 Run 23 (commit eb90cff). Nothing of the 900 MHz grade was synthesized or laid out.
