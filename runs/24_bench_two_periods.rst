@@ -101,7 +101,7 @@ periods and both clk_core periods.
 Runs
 ----
 
-Release 1.1's RTL with the new testbench, each run alone (seconds are wall time on a shared machine):
+Release 1.1's RTL with the new testbench, each run alone (seconds are wall time on a busy machine):
 
 .. list-table::
    :header-rows: 1
