@@ -130,7 +130,7 @@ North edge (114 pins):
      - in
      - 1
      - clock
-     - core clock, 1.25 ns
+     - core clock, 1.111 ns (900 MHz; releases 1.0 and 1.1: 1.25 ns)
    * - ``rst_core_n``
      - in
      - 1

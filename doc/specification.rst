@@ -6,7 +6,9 @@ tlp_order is the TLP ordering engine of one x16 port of a ten-port PCIe 6.x swit
 the arrival order, queues it by type and virtual channel (VC), and grants up to two per cycle to the
 central switch core on the east edge. A header that the PCIe ordering rules do not let pass an older one
 is held until it may go. The block is one flat level on ASAP7 with a seven-layer stack (M1 to M7), runs
-clk_core at 800 MHz at SS (0.63 V, 100 C) and holds 18 register-file macros.
+clk_core at 900 MHz (1.111 ns) at SS (0.63 V, 100 C) and holds 18 register-file macros. Releases 1.0 and 1.1
+ran clk_core at 800 MHz (1.25 ns); release 2.0 is the 900 MHz speed grade of release 1.1, with the same
+ports, pins, outline and cycle behaviour.
 
 This document describes the design and derives its sizes and margins. What you see at every port and
 register, with the outcome wherever two requests meet, is in tlp_order Interface. How to place the block
@@ -519,7 +521,7 @@ Clocks and crossings
      - Scan shift
      - Feeds
    * - clk_core
-     - 1.25 ns
+     - 1.111 ns
      - 10 ns
      - every core flop, the rclk and wclk pins of the 18 macros, the clock gates
    * - hclk

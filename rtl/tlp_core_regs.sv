@@ -26,16 +26,16 @@ module tlp_core_regs (
   input  logic [40:0][31:0]     count
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     STATE_IDLE,
-    STATE_LOOKUP,
-    STATE_HOLD
+    STATE_LOOKUP
   } state_t;
 
   state_t      state;
   logic [4:0]  ctrl_core;
   logic        err_clear;
   logic        req_seen;
+  logic        requested;
   logic [6:0]  addr_core;
   logic [2:0]  error;
   logic [31:0] status;
@@ -91,33 +91,21 @@ module tlp_core_regs (
     .q   (req_seen)
   );
 
-  // Answer the four-phase read
-  // The address from hclk is stable while the request is high, so it is taken
-  // once the synchronized request is seen and decoded a cycle later.
+  // Answer each request toggle
+  // A request is open while its synchronized level differs from the acknowledge. The address from hclk is
+  // stable while it is open, so it is taken once the toggle is seen and decoded a cycle later, and the
+  // acknowledge follows with the data.
+  assign requested = req_seen != read_ack;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state    <= STATE_IDLE;
       read_ack <= 1'b0;
-    end else begin
-      case (state)
-        STATE_IDLE: begin
-          if (req_seen) begin
-            state <= STATE_LOOKUP;
-          end
-        end
-
-        STATE_LOOKUP: begin
-          state    <= STATE_HOLD;
-          read_ack <= 1'b1;
-        end
-
-        default: begin
-          if (!req_seen) begin
-            state    <= STATE_IDLE;
-            read_ack <= 1'b0;
-          end
-        end
-      endcase
+    end else if (state == STATE_LOOKUP) begin
+      state    <= STATE_IDLE;
+      read_ack <= !read_ack;
+    end else if (requested) begin
+      state <= STATE_LOOKUP;
     end
   end
 
@@ -125,7 +113,7 @@ module tlp_core_regs (
   // Reset leaves both alone, because hclk can still take read_data on an
   // acknowledge that it synchronized before the core reset dropped it.
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && req_seen) begin
+    if (state == STATE_IDLE && requested) begin
       addr_core <= read_addr;
     end
     if (state == STATE_LOOKUP) begin

@@ -1,3 +1,4 @@
+# Release 2.0, the 900 MHz grade
 include = ["signoff/tlp_order.limits.toml", "signoff/tlp_order.sources.toml"]
 design = "design.json"
 patience = 3
@@ -63,7 +64,7 @@ reason = "CTRL holds five bits, and every other register is read-only"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.ctrl", "u_ahb_slave.read_req", "u_core_regs.read_ack", "u_reset_sync.pipe[9]"]
-reason = "each CTRL bit, the read request and acknowledge, and the core reset state seen by the bus side go through their own two-flop synchronizer"
+reason = "each CTRL bit, the read request and acknowledge levels, and the core reset state seen by the bus side go through their own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -76,10 +77,31 @@ reason = "the asynchronous core reset enters only its three-flop synchronizer"
 scheme = "qualified"
 from = ["u_ahb_slave.read_addr"]
 to = ["u_core_regs.addr_core"]
-reason = "the bus side holds the address while read_req is high, and the core loads it only after the synchronized request is seen"
+reason = "the bus side changes the address only when it toggles the request and never while a request is open, and the core loads it only after the synchronized toggle is seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.read_data"]
 to = ["u_ahb_slave.hrdata"]
-reason = "the core loads the read data with the acknowledge and holds it while the acknowledge is high, and the bus side takes it only after the synchronized acknowledge is seen"
+reason = "the core loads the read data with the acknowledge toggle and holds it until the next request, which the bus side raises only after it took the data on the synchronized acknowledge"
+
+# Hand-off views, committed by make views-commit and compared with the views just built
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tlp_order_pins.tsv"
+built = "build/handoff/tlp_order_pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/tlp_order.sha256"
+built = "build/handoff/tlp_order.sha256"

@@ -76,12 +76,12 @@ set_input_delay {*}$bus_edge -min 0 -add_delay [get_ports scan_en]
 
 # Core reset
 # rst_core_n is asynchronous and enters through its synchronizer, so it is bounded by one core period and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # Crossings between clk_core and hclk
 # The clocks are asynchronous and every crossing goes through a synchronizer or a held handshake word, so each is bounded by one core period and has no hold check.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk_core] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
