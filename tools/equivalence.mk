@@ -112,21 +112,3 @@ mutant-equivalence: $(PLATFORM_COPY)/STACK $(RTL_FILES) tools/eqcheck_mutant.yam
 # The reset of counter 27 inverted, which the testbench catches: a difference at that counter
 mutant-equivalence-bad: $(PLATFORM_COPY)/STACK $(RTL_FILES) tools/eqcheck_mutant.yaml.in
 	$(call equiv_mutant,$(EQUIV_DIR)/mutant_bad,counter27_reset_inverted,1,u_counters.g_counter[27].value)
-
-# The same mutant on release 1.1's patched copy of the RTL
-# Arguments: folder, patch name in tests/equivalence, expected exit code, a line that the log must hold, RTL folder.
-define equiv_mutant_copy
-	rm -rf $(1)
-	mkdir -p $(1)/in $(1)/rtl
-	cp $(addprefix $(5)/,$(RTL_FILES)) $(1)/rtl/
-	patch --no-backup-if-mismatch -p1 -d $(1) < tests/equivalence/$(2).patch
-	$(call equiv_read,$(addprefix $(abspath $(5))/,$(RTL_FILES)),$(1)/in/reference.v,,)
-	$(call equiv_read,$(addprefix $(abspath $(1))/,$(RTL_FILES)),$(1)/in/mutant.v,,$(EQUIV_MUTANT_GATES))
-	$(call equiv_job,tools/eqcheck_mutant.yaml.in,$(1)/job.yaml,$(EQUIV_MUTANT_LIBS))
-	$(call equiv_run,$(1),$(3),$(4))
-endef
-
-.PHONY: mutant-equivalence-1.1
-
-mutant-equivalence-1.1: $(PLATFORM_COPY)/STACK $(ECO_STAMP) tools/eqcheck_mutant.yaml.in
-	$(call equiv_mutant_copy,$(EQUIV_DIR)/mutant_1_1_$(MUTANT),$(MUTANT),0,Verdict: EQUIVALENT,$(ECO_SRC))

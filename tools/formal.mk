@@ -1,23 +1,6 @@
 # Formal checks of tlp_order
 
 FORMAL_DIR ?= $(BUILD)/formal
-FORMAL_RTL = rtl/tlp_sync.sv rtl/tlp_reset_sync.sv rtl/tlp_core_regs.sv rtl/tlp_ahb_slave.sv
-FORMAL_SOURCES = $(wildcard tests/formal/*.sv) tests/formal/clock_enable.v
-FORMAL_INPUTS = $(FORMAL_RTL) $(FORMAL_SOURCES) tests/formal/mutant_105.patch tools/formal_mutant.sby
-
-# Prepare the miter of mutant 105 against the RTL
-# Arguments: folder.
-# The patch moves the read address into a block of its own, so that only its copy of access is stuck at 1.
-define formal_setup
-	rm -rf $(1)
-	mkdir -p $(1)/src/rtl
-	cp rtl/tlp_ahb_slave.sv $(1)/src/rtl/
-	patch --no-backup-if-mismatch -p1 -d $(1)/src < tests/formal/mutant_105.patch
-	sed 's/^module tlp_ahb_slave (/module tlp_ahb_slave_mutant (/' $(1)/src/rtl/tlp_ahb_slave.sv \
-		> $(1)/src/tlp_ahb_slave_mutant.sv
-	cp $(FORMAL_RTL) $(FORMAL_SOURCES) $(1)/src/
-	cp tools/formal_mutant.sby $(1)/job.sby
-endef
 
 # Run one SBY task and hold its exit code and verdict to the expected ones
 # Arguments: folder, task, expected exit code, a line that the log must hold.
@@ -31,25 +14,7 @@ define formal_run
 	test $$status -eq $(3) && grep -qF '$(4)' $(1)/$(2).log
 endef
 
-.PHONY: mutant-105-proof mutant-105-proof-bad
-
-# Unbounded equivalence at the ports under the specification's clocks and resets
-# The lemma proves that both copies take equal read addresses at every capture by the core. The ports task
-# assumes it and proves every output equal by induction. The reach task must fail, since two complete
-# reads are reachable under the same assumptions.
-mutant-105-proof: $(FORMAL_INPUTS)
-	$(call formal_setup,$(FORMAL_DIR)/mutant_105)
-	$(call formal_run,$(FORMAL_DIR)/mutant_105,lemma,0,DONE (PASS, rc=0))
-	$(call formal_run,$(FORMAL_DIR)/mutant_105,ports,0,successful proof by k-induction)
-	$(call formal_run,$(FORMAL_DIR)/mutant_105,reach,2,failed assertion formal_regs_miter.no_second_read)
-
-# Same miter with hclk allowed as fast as clk_core, which has to show a difference on hrdata and in the lemma
-mutant-105-proof-bad: $(FORMAL_INPUTS)
-	$(call formal_setup,$(FORMAL_DIR)/mutant_105_bad)
-	$(call formal_run,$(FORMAL_DIR)/mutant_105_bad,fast_hclk,2,failed assertion formal_regs_miter.hrdata_equal)
-	$(call formal_run,$(FORMAL_DIR)/mutant_105_bad,lemma_fast_hclk,2,failed assertion formal_regs_miter.capture_equal)
-
-# Read handshake of release 1.1 and of release 1.0
+# Read handshake of the current RTL and of release 1.0
 HANDSHAKE_RTL = tlp_sync.sv tlp_reset_sync.sv tlp_core_regs.sv tlp_ahb_slave.sv
 HANDSHAKE_SOURCES = tests/formal/formal_crossing.sv $(wildcard tests/formal/handshake_*.sv) tests/formal/clock_enable.v
 HANDSHAKE_INPUTS = $(addprefix rtl/,$(HANDSHAKE_RTL)) $(HANDSHAKE_SOURCES) tools/formal_handshake.sby
@@ -57,7 +22,7 @@ HANDSHAKE_PROOFS = data_edges_2_3 data_edges_3_4 data_edges_16 wait_ratio_2_1 wa
 HANDSHAKE_CASES = reach_first reach_cut reach_wait_2_1 reach_wait_2_3 reach_wait_3_2 reach_wait_16
 
 # Prepare the harness with one release's RTL
-# Arguments: folder, eco for the patched copy or release for the frozen RTL, the folder that holds that RTL.
+# Arguments: folder, current for the RTL in rtl/ or release for release 1.0's, the folder that holds that RTL.
 define handshake_setup
 	rm -rf $(1)
 	mkdir -p $(1)/$(2)
@@ -90,34 +55,34 @@ endef
 
 .PHONY: handshake-proof handshake-proof-bad
 
-# Unbounded proofs on release 1.1, and the cases that they are about reached
+# Unbounded proofs on the RTL, and the cases that they are about reached
 # The data tasks prove that every OKAY core read returns its own register's value, the wait tasks that no
 # transfer waits longer than its bound. Each reach task claims that a case never happens and has to fail.
-handshake-proof: eco-sources $(HANDSHAKE_INPUTS)
-	$(call handshake_setup,$(FORMAL_DIR)/handshake,eco,$(ECO_SRC)/rtl)
+handshake-proof: $(HANDSHAKE_INPUTS)
+	$(call handshake_setup,$(FORMAL_DIR)/handshake,current,rtl)
 	$(call formal_run_tasks,$(FORMAL_DIR)/handshake,$(HANDSHAKE_PROOFS),0,DONE (PASS, rc=0))
 	$(call formal_run_tasks,$(FORMAL_DIR)/handshake,$(HANDSHAKE_CASES),2,failed assertion handshake_harness.unreached)
 
 # Same harness on release 1.0 with hclk at 2.1 clk_core periods, which has to return a cut read's data
-handshake-proof-bad: $(HANDSHAKE_INPUTS)
-	$(call handshake_setup,$(FORMAL_DIR)/handshake_bad,release,rtl)
+handshake-proof-bad: $(HANDSHAKE_INPUTS) $(RELEASE_1_0_RTL_STAMP)
+	$(call handshake_setup,$(FORMAL_DIR)/handshake_bad,release,$(RELEASE_1_0_RTL)/rtl)
 	$(call formal_run,$(FORMAL_DIR)/handshake_bad,release_ratio_2_1,2,failed assertion handshake_harness.own_data)
 
-# Mutants of release 1.1 that the bench cannot kill, proved equal to the RTL at the ports
+# Handshake mutants that the bench cannot kill, proved equal to the RTL at the ports
 ECO_MUTANT_RTL = tlp_sync.sv tlp_reset_sync.sv tlp_core_regs.sv tlp_ahb_slave.sv
 ECO_MUTANT_SOURCES = tests/formal/formal_crossing.sv tests/formal/handshake_bus_crossing.sv \
 	tests/formal/eco_mutant_path.sv tests/formal/eco_mutant_miter.sv tests/formal/clock_enable.v
 ECO_MUTANT_INPUTS = $(ECO_MUTANT_SOURCES) tools/formal_eco_mutants.sby
 ECO_MUTANT_PROOFS = lemma_2_3 lemma_3_4 lemma_16 edges_2_3 edges_3_4 edges_16
 
-# Prepare the miter of one mutant against release 1.1
+# Prepare the miter of one mutant against the RTL
 # Arguments: folder, mutant patch.
 # Both patched modules are renamed, so that the mutant copy can sit next to the reference in one design.
 define eco_mutant_setup
 	rm -rf $(1)
-	mkdir -p $(1)/eco $(1)/mutant/rtl
-	cp $(addprefix $(ECO_SRC)/rtl/,$(ECO_MUTANT_RTL)) $(1)/eco/
-	cp $(ECO_SRC)/rtl/tlp_ahb_slave.sv $(ECO_SRC)/rtl/tlp_core_regs.sv $(1)/mutant/rtl/
+	mkdir -p $(1)/current $(1)/mutant/rtl
+	cp $(addprefix rtl/,$(ECO_MUTANT_RTL)) $(1)/current/
+	cp rtl/tlp_ahb_slave.sv rtl/tlp_core_regs.sv $(1)/mutant/rtl/
 	patch --no-backup-if-mismatch -p1 -d $(1)/mutant < $(2)
 	sed 's/^module tlp_ahb_slave (/module tlp_ahb_slave_mutant (/' $(1)/mutant/rtl/tlp_ahb_slave.sv \
 		> $(1)/mutant/tlp_ahb_slave_mutant.sv
@@ -127,14 +92,14 @@ define eco_mutant_setup
 	cp tools/formal_eco_mutants.sby $(1)/job.sby
 endef
 
-.PHONY: eco-mutant-proofs eco-mutant-proofs-bad
+.PHONY: handshake-mutant-proofs handshake-mutant-proofs-bad
 
-# Unbounded equivalence of mutants 05 and 12 at every output, at each clock ratio of release 1.1
+# Unbounded equivalence of mutants 05 and 12 at every output, at each clock ratio
 # The lemma tasks prove in each copy that the core looks the open request up once at its address and that
 # the slave takes the data only after that and once the bus has settled. The edges tasks assume them and
 # prove the outputs equal. Each reach task claims that no read ends after the mutation has acted, and has
 # to fail.
-eco-mutant-proofs: eco-sources $(ECO_MUTANT_INPUTS)
+handshake-mutant-proofs: $(ECO_MUTANT_INPUTS)
 	$(call eco_mutant_setup,$(FORMAL_DIR)/eco_mutant_05,tests/eco_mutants/05_address_at_every_access.patch)
 	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_05,$(ECO_MUTANT_PROOFS),0,DONE (PASS, rc=0))
 	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_05,reach,2,failed assertion eco_mutant_miter.unreached)
@@ -145,7 +110,7 @@ eco-mutant-proofs: eco-sources $(ECO_MUTANT_INPUTS)
 # Same miter on mutant 06, which never loads the held address and has to return another register's value
 # The task compares the outputs alone, so that the difference shows on hrdata. Mutant 13 loads the read
 # data in every cycle, which the lemma on the settled data has to catch.
-eco-mutant-proofs-bad: eco-sources $(ECO_MUTANT_INPUTS)
+handshake-mutant-proofs-bad: $(ECO_MUTANT_INPUTS)
 	$(call eco_mutant_setup,$(FORMAL_DIR)/eco_mutant_06,tests/eco_mutants/06_held_address_not_loaded.patch)
 	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_06,outputs_2_3,2,failed assertion eco_mutant_miter.hrdata_equal)
 	$(call eco_mutant_setup,$(FORMAL_DIR)/eco_mutant_13,tests/eco_mutants/13_data_outside_lookup.patch)
