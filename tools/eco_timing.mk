@@ -55,3 +55,39 @@ worst-paths: $(WORST_PATHS_DB)
 	$(call worst_paths_session,SS)
 	$(call worst_paths_session,FF)
 	$(PYTHON) scripts/worst_paths.py --dir $(WORST_PATHS_DIR) --out $(WORST_PATHS_DIR)/tables.rst
+
+# Failing endpoints of a routed layout, every mode and corner
+# Each mode and corner gets a session of its own, with sign-off's CORNER.spef from ENDPOINTS_PARASITICS. The old
+# reports are removed first, so that a session that fails leaves a gap which the grouping script reports.
+ENDPOINTS_DB ?= $(FLOW_RESULTS)/6_final.odb
+ENDPOINTS_PARASITICS ?= $(BUILD)/signoff/tlp_order/parasitics
+ENDPOINTS_DIR ?= $(BUILD)/endpoints
+ENDPOINTS_CSV ?= $(ENDPOINTS_DIR)/endpoints.csv
+ENDPOINTS_RUN ?= endpoints of $(ENDPOINTS_DB)
+ENDPOINTS_MODES = func shift
+ENDPOINTS_CORNERS = SS TT FF
+
+# Time the inputs of a gate one by one, as sign-off's timer does
+# The router's timer by default takes inputs that carry one signal as switching together, which on release 1.1's
+# layout read up to 25 ps later than sign-off on some paths and added 11 failing endpoints in Run 25.
+ENDPOINTS_JOINT_INPUTS ?= 0
+
+define endpoints_session
+	ENDPOINTS_TIMER_SETTINGS="set_joint_inputs $(ENDPOINTS_JOINT_INPUTS)" \
+		ENDPOINTS_MODE=$(1) ENDPOINTS_CORNER=$(2) ENDPOINTS_LIBS="$(call view_libs,$(2))" \
+		ENDPOINTS_ODB=$(abspath $(ENDPOINTS_DB)) ENDPOINTS_SPEF=$(abspath $(ENDPOINTS_PARASITICS))/$(2).spef \
+		ENDPOINTS_SDC=flow/constraints/$(1).sdc ENDPOINTS_DIR=$(abspath $(ENDPOINTS_DIR)) \
+		laypnr -threads $(TIMING_THREADS) -exit -no_init flow/endpoints.tcl > $(ENDPOINTS_DIR)/$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(ENDPOINTS_DIR)/$(1)_$(2).log; exit 1; }; grep "^endpoints" $(ENDPOINTS_DIR)/$(1)_$(2).log
+
+endef
+
+.PHONY: endpoints
+
+endpoints: $(ENDPOINTS_DB)
+	mkdir -p $(ENDPOINTS_DIR)
+	rm -f $(ENDPOINTS_DIR)/*.rpt $(ENDPOINTS_DIR)/*.summary
+	$(foreach mode,$(ENDPOINTS_MODES),$(foreach corner,$(ENDPOINTS_CORNERS),$(call endpoints_session,$(mode),$(corner))))
+	$(PYTHON) scripts/endpoint_groups.py --dir $(ENDPOINTS_DIR) --modes "$(ENDPOINTS_MODES)" \
+		--corners "$(ENDPOINTS_CORNERS)" --run "$(ENDPOINTS_RUN)" --csv $(ENDPOINTS_CSV) \
+		--out $(ENDPOINTS_DIR)/tables.rst
