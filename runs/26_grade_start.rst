@@ -62,4 +62,50 @@ checker, as in release 1.1. The testbench passes its 16 items with clk_core at 1
 chains (seven of 1,436 flops, one of 62) and reset simulation pass. The early sign-off check on that
 placement passes lock, placement, constrained, exceptions and sdc; the longest set_max_delay is 1.111 ns.
 
-Not run in this step: any layout beyond global placement, and any timing of the grade.
+The first routed layout at 1.111 ns
+-----------------------------------
+
+``make final`` then built the routed block from these sources with release 1.1's flow unchanged, apart from
+the constraints at 1.111 ns, in 2 min 14 s on 8 threads. The router's repair met the period on its own:
+its setup repair after the tree swapped 9,293 cells to a faster threshold and resized 3,091, and the flow's
+ECO stage found nothing to fix. Sign-off's slack, clock and electrical checks on that layout
+(``signoff run signoff/tlp_order.toml --only slack,clocks,electrical``, 24 min) pass:
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 533 s
+    PASS  slack        36 of 36 items passed, 534 s
+    figures: setup_slack_ns=0.038477 hold_slack_ns=0.009005 clock_skew_ns=0.04287 port_skew_ns=0.026784
+             clock_slew_ps=32.044 clock_latency_ns=0.218394
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1's layout at 1.111 ns (Run 25)
+     - Release 1.1's RTL, rebuilt at 1.111 ns
+   * - setup slack, func at SS
+     - -72.9 ps (sign-off)
+     - +38.5 ps (sign-off), +29.2 ps (router)
+   * - hold slack at FF
+     - +14.5 ps
+     - +9.0 ps (sign-off), +9.3 ps (router)
+   * - SLVT share of instances
+     - 2.6%
+     - 4.6%
+   * - instances without fill and taps
+     - 68,491
+     - 68,184
+   * - hold buffers
+     -
+     - 3,604
+   * - utilization at the final step
+     -
+     - 49%
+   * - router violations after detailed routing
+     - 0
+     - 0
+
+Hold at FF lies 6 ps under the flow's 15 ps margin, since the ECO stage repairs only what misses zero. The
+register files are still clocked ungated through their early buffers, so the grade's drop is not judged
+here. Not run on this layout: power, drop, DRC, LVS and the rest of a whole sign-off run.

@@ -25,4 +25,4 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 23_release_1_1_clean,eb90cff,signoff,0.066,0.000,0.0145,,0,9927,clean make signoff of release 1.1: SIGNOFF PASS 31 checks with frozen; rebuilt and lock judged; release run PASS; release 1.0 release run on the same clone PASS 29 checks
 24_bench_two_periods,72679ad,signoff,0.066,0.000,0.0145,,0,9927,release 1.1's bench corrected for the CTRL crossing: whole bench passes at clk_core 1.25 and 1.111 ns; mutant 17 killed at both; SIGNOFF PASS 31 checks on Run 23's build
 25_endpoints_900,eb90cff,signoff timing,-0.073,-3.777,0.0145,,,,release 1.1 routed layout timed at clk_core 1.111 ns: 176 func SS setup endpoints fail (staging bookkeeping -73.0 credit update -58.0 arbitration loop -45.0 ingress held count -27.0 ps); hold and shift pass
-26_grade_start,,ci,,,,,,,release 1.1 sources with the locked bench and limits at clk_core 1.111 ns: lock design bench coverage mutants pass (30 of 30 and 19 of 20); placed netlist equal to the RTL; scan and reset simulations pass
+26_grade_start,835df91,route,0.038,0.000,0.009,0,0,,release 1.1 sources with the locked bench and limits at clk_core 1.111 ns: lock design bench coverage mutants pass (30 of 30 and 19 of 20); first routed layout with release 1.1 flow: sign-off slack clocks electrical pass (setup +38.5 ps hold +9.0 ps) SLVT 4.6% 68184 instances
