@@ -97,7 +97,7 @@ handshake-mutants: scripts/eco_mutants.py $(wildcard tests/eco_mutants/*.patch) 
 
 # The bench on release 1.0's RTL, which has to fail the hresetn read sweep at 2 hclk
 OLD_RTL_BENCH = $(BUILD)/bench_on_1_0
-BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + ["rtl/models/ICGx1_ASAP7_75t_L.sv", "rtl/models/fakeregfile_64x64.sv", "rtl/models/fakeregfile_32x46.sv"] + d["bench"]["files"]))')
+BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + ["rtl/models/ICGx1_ASAP7_75t_L.sv", "rtl/models/ICGx5_ASAP7_75t_L.sv", "rtl/models/fakeregfile_64x64.sv", "rtl/models/fakeregfile_32x46.sv"] + d["bench"]["files"]))')
 
 bench-on-1.0-fails: $(RELEASE_1_0_RTL_STAMP)
 	rm -rf $(OLD_RTL_BENCH)

@@ -3,6 +3,7 @@
   "files": [
     "rtl/tlp_sync.sv",
     "rtl/tlp_clock_gate.sv",
+    "rtl/tlp_macro_clock_gate.sv",
     "rtl/tlp_sram_64x64.sv",
     "rtl/tlp_sram_32x46.sv",
     "rtl/tlp_reset_sync.sv",

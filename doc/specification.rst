@@ -523,7 +523,8 @@ Clocks and crossings
    * - clk_core
      - 1.111 ns
      - 10 ns
-     - every core flop, the rclk and wclk pins of the 18 macros, the clock gates
+     - every core flop and the clock gates, and through their own gates the rclk and wclk pins of the 18
+       macros
    * - hclk
      - 4 ns
      - 10 ns
@@ -663,6 +664,23 @@ Clock gates sit behind the wrapper ``tlp_clock_gate`` around ICGx1_ASAP7_75t_L (
 with SE driven by ``scan_en``. They gate the counters, the ID-table buckets, the scoreboard summary and
 the staging buffers. Synchronizers sit behind ``tlp_sync`` (two stages, a parameter for three), and the
 macros behind ``tlp_sram_64x64`` and ``tlp_sram_32x46``.
+
+Register file clocks. Each macro wrapper holds two clock gates behind ``tlp_macro_clock_gate``, around
+ICGx5_ASAP7_75t_L. The read gate drives rclk and is enabled by ``ren``, and the write gate drives wclk and
+is enabled by ``wen``. Both enables come straight from the macro input registers in the pin channel, and
+SE is driven by ``scan_en``. A port is therefore clocked only in a cycle in which it reads or writes, and
+in shift mode both ports are clocked every cycle. The x5 drive is needed for the 25 fF clock pin. An x1
+gate would give over 300 ps of slew there at SS, and the x5 gives about 72 ps at SS and 47 ps at TT.
+
+A gated cycle changes nothing that the design reads. In the register file model a wclk edge changes the
+memory only while ``wen_in`` is high, and an rclk edge changes ``rdata_out`` only while ``ren_in`` is high,
+and otherwise the output holds. The gates suppress exactly the edges at which the model does nothing. Each
+gate latches its enable while its clock is low, and the enable register changes only after a rising
+edge, so the latched value is the one that the macro samples at the next edge. The model's check for a
+read of the address being written reads ``wen_in`` and the addresses, which are not gated, so such a read
+still returns unknown data, and the queues and the scoreboard never issue one. The testbench passes on
+the RTL and on the synthesized netlist, and the equivalence check proves the placed netlist equal to the
+RTL with the macros compared at their pins (Run 27: register file clock gates).
 
 Flops and clock buffers are LVT, and SLVT is kept to at most 32% of the instances.
 
@@ -894,10 +912,17 @@ routing add 3,614 hold buffers and bring the routed block to 68,423 instances wi
 (Run 17). Ordering the scan chains by clock leaf after the tree took about 5,000 hold buffers off
 (Run 16: scan chains ordered by clock leaf).
 
-Clock tree. Each register file has a BUFx12 of its own in its pin channel, fed from the net above the
-nearest leaf driver, so that the macros are clocked about 110 ps ahead of the flops near them and their
-hold costs few buffers (Run 03: register file clock pins on the tree). The routed tree has the following figures
-(Run 17: make signoff and the release run on a clean checkout):
+Clock tree. The register files' clock gates join the tree after it is built, since the tree builder would
+otherwise balance them as ordinary sinks against the flops and take away the macros' lead. Each pin channel
+(the two banks of a queue, or the two scoreboard macros) gets one BUFx12f that drives its four gates and
+takes its clock three tree stages above the flops near the channel. The gates stand beside their clock
+pins, and the macros are clocked 14 to 30 ps ahead of the flops that drive their inputs at FF, which
+keeps their 50 ps hold cheap. The clock step stops if any register file clock pin is not alone on the
+output of its own gate, or if a gate is not on the clk_core tree (Run 27: register file clock gates).
+Hung straight on the tree nets instead, the gates slowed the flops below those nets by about 20 ps at FF
+and took about 1,400 more hold buffers. Releases 1.0 and 1.1 had a BUFx12 of their own in place of each
+macro's gates (Run 03: register file clock pins on the tree). The routed tree of release 1.0 has the
+following figures (Run 17: make signoff and the release run on a clean checkout):
 
 .. list-table::
    :header-rows: 1

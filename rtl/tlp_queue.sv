@@ -225,13 +225,14 @@ module tlp_queue #(
   // Instantiate even and odd banks
   for (genvar b = 0; b < 2; b++) begin : bank
     tlp_sram_64x64 u_sram (
-      .clk   (clk),
-      .ren   (bank_ren[b]),
-      .raddr (bank_raddr[b]),
-      .rdata (bank_rdata[b]),
-      .wen   (bank_wen[b]),
-      .waddr (bank_waddr[b]),
-      .wdata (bank_wdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ren     (bank_ren[b]),
+      .raddr   (bank_raddr[b]),
+      .rdata   (bank_rdata[b]),
+      .wen     (bank_wen[b]),
+      .waddr   (bank_waddr[b]),
+      .wdata   (bank_wdata[b])
     );
   end
 

@@ -242,23 +242,25 @@ module tlp_scoreboard (
 
   // Store records in two macros at one address
   tlp_sram_32x46 sb_lo (
-    .clk   (clk),
-    .ren   (read_enable),
-    .raddr (read_address),
-    .rdata (read_record[45:0]),
-    .wen   (write_enable),
-    .waddr (write_address),
-    .wdata (write_record[45:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_enable),
+    .raddr   (read_address),
+    .rdata   (read_record[45:0]),
+    .wen     (write_enable),
+    .waddr   (write_address),
+    .wdata   (write_record[45:0])
   );
 
   tlp_sram_32x46 sb_hi (
-    .clk   (clk),
-    .ren   (read_enable),
-    .raddr (read_address),
-    .rdata (read_record[91:46]),
-    .wen   (write_enable),
-    .waddr (write_address),
-    .wdata ({20'd0, write_record[71:46]})
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (read_enable),
+    .raddr   (read_address),
+    .rdata   (read_record[91:46]),
+    .wen     (write_enable),
+    .waddr   (write_address),
+    .wdata   ({20'd0, write_record[71:46]})
   );
 
   // Load the re-issue register

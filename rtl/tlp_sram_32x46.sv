@@ -2,6 +2,7 @@
 
 module tlp_sram_32x46 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ren,
   input  logic [4:0]  raddr,
   output logic [45:0] rdata,
@@ -10,10 +11,28 @@ module tlp_sram_32x46 (
   input  logic [45:0] wdata
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // Clock each port only in a cycle that uses it
+  tlp_macro_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (ren),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  tlp_macro_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (wen),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   // Write whole entries only
   fakeregfile_32x46 u_regfile (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (ren),
     .wen_in    (wen),
     .raddr_in  (raddr),

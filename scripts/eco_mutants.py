@@ -10,7 +10,7 @@ import subprocess
 import sys
 import time
 
-MODELS = ["rtl/models/ICGx1_ASAP7_75t_L.sv", "rtl/models/fakeregfile_64x64.sv", "rtl/models/fakeregfile_32x46.sv"]
+MODELS = ["rtl/models/ICGx1_ASAP7_75t_L.sv", "rtl/models/ICGx5_ASAP7_75t_L.sv", "rtl/models/fakeregfile_64x64.sv", "rtl/models/fakeregfile_32x46.sv"]
 BUILD_THREADS = 4
 PARALLEL_BUILDS = 2
 
