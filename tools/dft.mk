@@ -5,7 +5,7 @@ PYTHON ?= python3
 BUILD ?= build
 DFT_DIR ?= $(BUILD)/dft
 CELL_MODELS = $(DFT_DIR)/cells/asap7_cells.v
-OWN_MODELS = rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_32x46.sv
+OWN_MODELS = rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx5_ASAP7_75t_L.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_32x46.sv
 RTL_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Netlists under test, the last layout's and the synthesized one by default
@@ -22,7 +22,7 @@ SIM_SEED ?= 1
 $(CELL_MODELS): scripts/cell_models.py
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@ \
-		--exclude ICGx1_ASAP7_75t_L
+		--exclude ICGx1_ASAP7_75t_L ICGx5_ASAP7_75t_L
 
 # Shift a pattern through every chain of a netlist
 scan-sim: $(CELL_MODELS)
