@@ -39,13 +39,16 @@ $(ECO_TIMING_OUTPUT): $(ECO_TIMING_INPUT) flow/eco_timing.tcl flow/config.mk flo
 # Each corner gets a session of its own on the routed database, with the functional constraints: setup at SS and
 # hold at FF make the tables. WORST_PATHS_PARASITICS names a folder of sign-off's CORNER.spef files. Without it
 # the router extracts the wires itself, which gave 8% more capacitance than sign-off's extraction on release 1.0.
+# WORST_PATHS_STAGE is placed (ideal clocks) or clocked for a database that is not routed yet, whose wires are then
+# estimated from the placement.
 WORST_PATHS_DB ?= $(FLOW_RESULTS)/6_final.odb
 WORST_PATHS_DIR ?= $(BUILD)/worst_paths
 WORST_PATHS_PARASITICS ?=
+WORST_PATHS_STAGE ?= routed
 
 worst_paths_session = PATHS_CORNER=$(1) PATHS_LIBS="$(call view_libs,$(1))" PATHS_ODB=$(abspath $(WORST_PATHS_DB)) \
 	PATHS_VIA_RC=$(PLATFORM_COPY)/setRC.tcl PATHS_RCX=$(PLATFORM_COPY)/rcx_patterns.rules \
-	PATHS_SDC=flow/constraints/func.sdc PATHS_DIR=$(WORST_PATHS_DIR) \
+	PATHS_SDC=flow/constraints/func.sdc PATHS_DIR=$(WORST_PATHS_DIR) PATHS_STAGE=$(WORST_PATHS_STAGE) \
 	PATHS_SPEF=$(if $(WORST_PATHS_PARASITICS),$(abspath $(WORST_PATHS_PARASITICS))/$(1).spef) \
 	laypnr -threads $(TIMING_THREADS) -exit -no_init flow/worst_paths.tcl > $(WORST_PATHS_DIR)/$(1).log 2>&1 \
 	|| { tail -20 $(WORST_PATHS_DIR)/$(1).log; exit 1; }; grep "^worst_paths" $(WORST_PATHS_DIR)/$(1).log

@@ -25,7 +25,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CLOCK_TREE_LIMITS = -max_skew 30
 
 # Pin the threads of the router's own sessions as the flow's
-LAYPNR = laypnr -threads 8
+NUM_CORES ?= 8
+LAYPNR = laypnr -threads $(NUM_CORES)
 
 # Keep the copied netlist, so that each step does not start from synthesis again
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -50,6 +51,7 @@ $(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl flow/constraints
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(RTL_FILE_LIST) $@ $(SYNTH_DIR)/stages $(PLATFORM_COPY) flow/constraints/func.sdc \
 		> $(SYNTH_DIR)/synth.log 2>&1; status=$$?; grep "^synth:\|FLOW-040\|ERROR" $(SYNTH_DIR)/synth.log; exit $$status
+	$(PYTHON) scripts/slvt_share.py --netlist $@ --stage synthesis
 
 $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) flow/constraints/func.sdc flow/constraints/layout.sdc $(PLATFORM_COPY)/STACK
 	$(FLOW_MAKE) synth
@@ -62,11 +64,22 @@ place: floorplan
 	LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) $(LAYPNR) -exit -no_init flow/write_def.tcl
 	$(PYTHON) scripts/make_stack.py --pins-from $(PLACED_DEF) --pin-order $(PIN_ORDER)
 
+# SLVT share of a stage's database, which fails above the cap
+# The stage's DEF goes beside the flow's results, since the share script reads DEF.
+slvt_share = LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_WORK)/tlp_order_$(2).def \
+	$(LAYPNR) -exit -no_init flow/write_def.tcl > /dev/null && \
+	openroad -python -exit scripts/slvt_share.py --def $(FLOW_WORK)/tlp_order_$(2).def --config flow/config.mk \
+		--stage $(2)
+
 clock: place
+	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/3_place.odb
+	$(call slvt_share,3_place,placement)
 	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/4_cts.odb
+	$(call slvt_share,4_cts,clock)
 
 route: clock
 	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/5_route.odb
+	$(call slvt_share,5_3_fillcell,route)
 
 # Final layout: GDS, the DEF that sign-off reads and a picture
 FINAL_LAYOUT_DEF = $(FLOW_WORK)/tlp_order_final.def
@@ -75,6 +88,7 @@ FINAL_PICTURE = $(BUILD)/tlp_order_final.png
 final: eco
 	$(FLOW_MAKE) $(FLOW_KEEP) $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.sdc
 	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_LAYOUT_DEF) $(LAYPNR) -exit -no_init flow/write_def.tcl
+	openroad -python -exit scripts/slvt_share.py --def $(FINAL_LAYOUT_DEF) --config flow/config.mk --stage final
 	openroad -python -exit scripts/layout_picture.py --def $(FINAL_LAYOUT_DEF) --config flow/config.mk \
 		--out $(FINAL_PICTURE) --color-by kind
 
