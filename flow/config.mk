@@ -33,6 +33,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export PRE_FLOORPLAN_TCL = $(BLOCK_HOME)/flow/outline.tcl
 export IO_CONSTRAINTS = $(BLOCK_HOME)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_HOME)/flow/macros.tcl
+
+# Hold each ID table beside the bank pair of its head class
+# A region is a fence to the placer, so it is sized for the table's own cells at the placement density.
+export POST_MACRO_PLACE_TCL = $(BLOCK_HOME)/flow/regions.tcl
+export IDTABLE_REGION_DENSITY = 0.60
 export TAPCELL_TCL = $(BLOCK_HOME)/flow/taps.tcl
 
 # Keep 1.5 um of rows clear around the register files, which leaves the 14 um rows of the pin channels their taps
@@ -58,6 +63,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains follow the first global placement
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/flow/scan_stitch.tcl
 
+# Threshold voltage by cone, once the placement is legal
+# Paths of the arbitration loop and then all others take SLVT up to 55 ps of setup slack under ideal clocks, about
+# 5% of the period, within 15% of the instances. The rest of the 32% cap is left to the repairs of later steps.
+export POST_DETAIL_PLACE_TCL = $(BLOCK_HOME)/flow/threshold.tcl
+export SLVT_SETUP_MARGIN = 55
+export SLVT_PLACE_SHARE = 0.15
+
 # Clock trees
 # The register files leave clk_core while the trees are built and join the register tree after; timing repair
 # waits until the port budgets count from the built tree.
@@ -72,6 +84,16 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf B
 # The register files need 50 ps of hold, and flat timing at the chip top reads hold a few ps worse than the block.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Hold padding by branch before global routing
+# Hold buffers on paths with less than 200 ps of setup slack are taken out, and hold is repaired again with that
+# slack kept, so that the padding moves to the branch that sets the pin's hold. The guard takes in the ingress
+# port's paths, whose padding after the merging gate delays the valid bits' branch too.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_HOME)/flow/hold_branches.tcl
+export HOLD_SETUP_GUARD = 200
+
+# The margin ECO aims hold 1 ps past the margin, which the router's extraction reads better than sign-off's
+export ECO_HOLD_ALLOWANCE = 1
 
 # Threads
 export NUM_CORES = 8

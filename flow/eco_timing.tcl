@@ -2,9 +2,13 @@
 
 set started [clock seconds]
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
 set corners [list SS $::env(SLOW_LIB_FILES) TT $::env(TYPICAL_LIB_FILES) FF $::env(FAST_LIB_FILES)]
-set stem 5_5_eco_timing
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_5_eco_timing"}]
+
+# Aim hold past the margin by what the router's extraction reads better than sign-off's
+# On three layouts sign-off read hold at FF 0.5 to 0.9 ps below the stage's own figure.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_ALLOWANCE)}]
+set guard $::env(HOLD_SETUP_GUARD)
 
 # Extract the routed wires and time every scene on them
 # One extraction serves every corner, since the stack has a single set of rules. A second read under a name
@@ -51,6 +55,22 @@ proc report_scenes {label} {
     puts [format "eco_timing: %-6s slew %d, capacitance %d, fanout %d over their limits" \
         $label $slews $capacitances $fanouts]
     return [expr {$missing + $slews + $capacitances + $fanouts}]
+}
+
+# Find the hold buffers on paths under the guard
+proc late_hold_buffers {guard} {
+    set found [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $guard] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![$pin is_top_level_port] && [string match hold* [get_full_name [$pin instance]]]
+                    && [string match BUF* [get_property [$pin instance] ref_name]]} {
+                dict set found [get_full_name [$pin instance]] 1
+            }
+        }
+    }
+    return [dict keys $found]
 }
 
 # Record each signal net's pins
@@ -120,9 +140,11 @@ foreach {mode sdc} $::env(ECO_MODES) {
     set_propagated_clock [all_clocks]
 }
 set missing [report_scenes before]
+set late [late_hold_buffers $guard]
+puts [format "eco_timing: before %d hold buffers on paths under %g ps of setup slack" [llength $late] $guard]
 
-# Pass a layout that holds the margins on untouched
-if {$missing == 0} {
+# Pass a layout that holds the margins and pads no late path on untouched
+if {$missing == 0 && [llength $late] == 0} {
     file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
     puts "eco_timing: every end holds the margins, $::env(ECO_OUTPUT) is a copy of $::env(ECO_INPUT)"
     puts [format "eco_timing: %d s" [expr {[clock seconds] - $started}]]
@@ -159,16 +181,25 @@ set round 1
 while {1} {
     set round_cells [cell_states $block]
     set round_pins [net_pins $block]
+    global_route -start_incremental
+
+    # Take hold padding off the late paths, once
+    # The hold repair below pads again with the guard kept, which puts the padding on the branch that sets the
+    # pin's hold.
+    if {$round == 1 && [llength $late] > 0} {
+        remove_buffers {*}$late
+        puts [format "eco_timing: %d hold buffers taken off paths under %g ps of setup slack" [llength $late] $guard]
+    }
 
     # Repair limits and setup, then hold at every corner
-    # Hold repair keeps each scene's setup margin, so setup at SS stays as repaired. ECO_SETUP_OPTIONS and
-    # ECO_HOLD_OPTIONS carry the router's own options that keep the patch small.
-    global_route -start_incremental
+    # Hold repair first keeps the guard on every late path, and only then pads what is left down to the setup
+    # margin. ECO_SETUP_OPTIONS and ECO_HOLD_OPTIONS carry the router's own options that keep the patch small.
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
             + [sta::max_fanout_violation_count] > 0} {
         repair_design
     }
     repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_options
+    repair_timing -hold -setup_margin $guard -hold_margin $hold_margin -verbose {*}$hold_options
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose {*}$hold_options
 
     # Legalize the new and resized cells only
@@ -350,7 +381,10 @@ if {$violations > 0 || $antennas > 0 || $unconnected > 0 || ![design_is_routed]}
 }
 
 # Keep a layout that still misses a margin beside the output for study, and fail
-if {$missing > 0} {
+# The flow's own ECO stage sets ECO_KEEP_UNMET, so that its final steps still get the patched layout.
+if {$missing > 0 && [info exists ::env(ECO_KEEP_UNMET)] && $::env(ECO_KEEP_UNMET) == 1} {
+    puts "eco_timing: UNMET, $missing ends or pins still miss the margins, the patched layout is written all the same"
+} elseif {$missing > 0} {
     set kept [file rootname $::env(ECO_OUTPUT)]_unmet.odb
     dict for {layer resistance} $cut_resistance {
         [[ord::get_db_tech] findLayer $layer] setResistance $resistance

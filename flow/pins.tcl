@@ -1,37 +1,49 @@
-# Pin placement by edge
+# Pin placement from the frozen pin order
 
+# Every pin keeps the place and layer that release 1.1 handed to the chip top, so the block stays a drop-in. The
+# pin order lists each pin's centre: west and east pins lie on M4 across the die edge, north pins on M5.
+set pin_order [file join [file dirname [file dirname [file normalize [info script]]]] handoff tlp_order_pins.tsv]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] {
-        lappend names [get_full_name $port]
+# Read the frozen places
+set places [dict create]
+set handle [open $pin_order]
+gets $handle
+while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq ""} {
+        continue
     }
-    return $names
+    lassign [split $line \t] edge pin layer x y
+    dict set places $pin [list $edge $layer $x $y]
+}
+close $handle
+
+# Match the ports one to one
+set ports {}
+foreach port [$block getBTerms] {
+    if {[[$port getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lappend ports [$port getName]
+}
+set missing {}
+foreach name $ports {
+    if {![dict exists $places $name]} {
+        lappend missing $name
+    }
+}
+if {[llength $missing] > 0 || [llength $ports] != [dict size $places]} {
+    error "pins: [llength $ports] ports against [dict size $places] rows of $pin_order, not listed: [lrange $missing 0 9]"
 }
 
-# West edge, link layer, beside the central channel between the macro rows
-set channel_low [expr {0.28 * $die_height}]
-set channel_high [expr {0.72 * $die_height}]
-set_io_pin_constraint -region left:[format %.2f $channel_low]-[format %.2f $channel_high] -pin_names [port_names {ing_*}]
-
-# East edge, switch core
-set_io_pin_constraint -region right:* -pin_names [port_names {egr_*}]
-
-# North edge, AHB-Lite over the north-east corner where the slave sits
-set bus_start [expr {0.62 * $die_width}]
-set_io_pin_constraint -region top:[format %.2f $bus_start]-[format %.2f $die_width] \
-    -pin_names [port_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hresp hrdata*}]
-
-# North edge, core clock and reset over the middle of the block
-set clock_start [expr {0.46 * $die_width}]
-set clock_end [expr {0.54 * $die_width}]
-set_io_pin_constraint -region top:[format %.2f $clock_start]-[format %.2f $clock_end] -pin_names [port_names {clk_core rst_core_n}]
-
-# North edge, scan west of the clock
-set scan_start [expr {0.04 * $die_width}]
-set scan_end [expr {0.44 * $die_width}]
-set_io_pin_constraint -region top:[format %.2f $scan_start]-[format %.2f $scan_end] -pin_names [port_names {scan_*}]
+# Place each pin on its edge
+foreach name $ports {
+    lassign [dict get $places $name] edge layer x y
+    if {$edge in {west east}} {
+        set size {0.084 0.024}
+    } else {
+        set size {0.024 0.084}
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+}
+puts "pins: [llength $ports] pins placed from $pin_order"

@@ -12,29 +12,54 @@ puts "worst_paths: $corner, $::env(PATHS_ODB)"
 # Give the cuts the kit's resistance, whatever the database holds
 # The technology LEF has none, and the extraction would otherwise take every via as a short.
 set rc_file [open $::env(PATHS_VIA_RC)]
-foreach line [split [read $rc_file] \n] {
+set rc_lines [split [read $rc_file] \n]
+close $rc_file
+foreach line $rc_lines {
     if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
         [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
     }
 }
-close $rc_file
 
-# Extract the routed wires, or read a given extraction
+# Estimate the wires of a placement, extract routed ones, or read a given extraction
+# Before the tree is built the clocks stay ideal, and the port budgets count from the clock's source. The tree's
+# wires are estimated on M5, as the clock step estimates them.
+set stage [expr {[info exists ::env(PATHS_STAGE)] && $::env(PATHS_STAGE) ne "" ? $::env(PATHS_STAGE) : "routed"}]
 file mkdir $::env(PATHS_DIR)
-if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
-    set spef $::env(PATHS_SPEF)
+if {$stage in {placed clocked}} {
+    foreach line $rc_lines {
+        if {[regexp {^set_(layer|wire)_rc} $line] && ![regexp -- {-via} $line]} {
+            eval $line
+        }
+    }
+    if {$stage eq "clocked"} {
+        set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
+    puts "worst_paths: parasitics estimated from the placement"
+} elseif {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
+    read_spef $::env(PATHS_SPEF)
+    puts "worst_paths: parasitics from $::env(PATHS_SPEF)"
 } else {
     set spef $::env(PATHS_DIR)/$corner.spef
     extract_parasitics -ext_model_file $::env(PATHS_RCX)
     write_spef $spef
+    read_spef $spef
+    puts "worst_paths: parasitics from $spef"
 }
-read_spef $spef
-puts "worst_paths: parasitics from $spef"
 
-# Read the mode's constraints behind the built tree
-set ::clock_tree_built 1
+# Read the mode's constraints, behind the built tree once there is one
+set ::clock_tree_built [expr {$stage ne "placed"}]
 read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Sum up the check of this corner
+# Setup counts at the slow corner and hold at the fast one, as in the tables below.
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+puts [format "worst_paths: summary %s %s %s worst %.2f ps, total %.1f ps, %d failing endpoints" $stage $corner \
+    [expr {$side eq "max" ? "setup" : "hold"}] [worst_slack -$side] [total_negative_slack -$side] \
+    [sta::endpoint_violation_count $side]]
 
 # Sort the register pins into flops and register files
 proc on_macro {pin} {

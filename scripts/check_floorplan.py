@@ -25,6 +25,10 @@ MACRO_EDGE_TOLERANCE_UM = 2.0
 NORTH_QUEUES = [6, 0, 1, 2]
 SOUTH_QUEUES = [7, 3, 4, 5]
 
+# ID table regions, each beside the bank pair of its head class
+TABLE_REGIONS = {"idt_np0": (1, "g_idtable[0].u_idt_np."), "idt_cpl0": (2, "g_idtable[0].u_idt_cpl."),
+                 "idt_np1": (4, "g_idtable[1].u_idt_np."), "idt_cpl1": (5, "g_idtable[1].u_idt_cpl.")}
+
 # Scan targets
 SCAN_CHAINS = 8
 HOST_CHAIN = 7
@@ -243,6 +247,58 @@ def check_macros(block, dbu, settings, stage):
                f"{len(intruders)} cells inside" + (f": {intruders[:3]}" if intruders else ""))
     else:
         print(f"NOTE keep-outs: {len(intruders)} cells overlap a keep-out before legalization", flush=True)
+
+
+def check_table_regions(block, dbu, settings, stage):
+    core = block.getCoreArea()
+    halo = float(settings["MACRO_ROWS_HALO_Y"] or 0) * dbu
+    pairs = {}
+    for inst in block.getInsts():
+        match = re.search(r"queue\D*(\d+)", inst.getName())
+        if inst.getMaster().getName() == "fakeregfile_64x64" and match:
+            pairs.setdefault(int(match.group(1)), []).append(inst.getBBox())
+    regions = {region.getName(): region for region in block.getRegions()}
+    found = [name for name in TABLE_REGIONS if name in regions]
+    report("table regions", len(found) == len(TABLE_REGIONS),
+           f"{len(found)} of {len(TABLE_REGIONS)} ID table regions" +
+           (f", missing {sorted(set(TABLE_REGIONS) - set(found))}" if len(found) < len(TABLE_REGIONS) else ""))
+
+    for name in found:
+        queue, prefix = TABLE_REGIONS[name]
+        region = regions[name]
+        boxes = list(region.getBoundaries())
+        faults = []
+        if len(boxes) != 1 or len(pairs.get(queue, [])) != 2:
+            faults.append(f"{len(boxes)} boxes, {len(pairs.get(queue, []))} banks of queue {queue}")
+        else:
+            box = boxes[0]
+            west = min(bank.xMin() for bank in pairs[queue])
+            east = max(bank.xMax() for bank in pairs[queue])
+            north_row = pairs[queue][0].yMin() > (core.yMin() + core.yMax()) / 2
+            if box.xMin() != west or box.xMax() != east:
+                faults.append(f"x {box.xMin() / dbu:.2f} to {box.xMax() / dbu:.2f} um, pair {west / dbu:.2f} to "
+                              f"{east / dbu:.2f} um")
+            row_edge = pairs[queue][0].yMin() - halo if north_row else pairs[queue][0].yMax() + halo
+            near = box.yMax() if north_row else box.yMin()
+            if abs(near - row_edge) > 0.3 * dbu:
+                faults.append(f"{abs(near - row_edge) / dbu:.2f} um off the row's halo")
+
+        # Count the table's registers outside their region once placement is legal
+        members = [inst for group in region.getGroups() for inst in group.getInsts()] + list(region.getRegionInsts())
+        tables = [inst for inst in block.getInsts() if inst.getName().replace("\\", "").startswith(prefix)
+                  and inst.getMaster().getName().startswith(("SDFH", "DFF", "ICG"))]
+        strays = [inst.getName() for inst in tables if inst not in members]
+        if strays:
+            faults.append(f"{len(strays)} of the table's {len(tables)} registers and gates not in the group")
+        if stage == "detailed" and boxes:
+            box = boxes[0]
+            outside = [inst.getName() for inst in members
+                       if not (box.xMin() <= inst.getLocation()[0] < box.xMax()
+                               and box.yMin() <= inst.getLocation()[1] < box.yMax())]
+            if outside:
+                faults.append(f"{len(outside)} members placed outside, such as {outside[0]}")
+        report(f"table region {name}", not faults and bool(tables),
+               f"beside queue {queue}, {len(members)} cells in its group" + (f", {'; '.join(faults)}" if faults else ""))
 
 
 def check_pins(block, dbu, tech, stage):
@@ -558,6 +614,7 @@ def main():
     check_settings(settings, tech)
     check_outline(block, dbu, args.stage)
     check_macros(block, dbu, settings, args.stage)
+    check_table_regions(block, dbu, settings, args.stage)
     check_pins(block, dbu, tech, args.stage)
     check_wiring_layers(block, tech)
     check_reserved_stripes(block, dbu)
