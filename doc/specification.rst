@@ -1531,3 +1531,85 @@ runs failed, and changed no logic.
      - 213.138 by 133.380 um, 28,428 um2
    * - die, width by height
      - 216.594 by 135.540 um, 29,357 um2
+
+Release 2.0 RTL changes
+-----------------------
+
+Release 2.0 keeps every register, port and cycle of release 1.1's RTL. Three changes shorten paths that miss
+clk_core at 1.111 ns in release 1.1's routed layout (Run 25: release 1.1's failing endpoints at 900 MHz). They
+change only how a next state is formed, so every register takes the same next value from the same register
+and input values as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Module
+     - Failing family in Run 25
+     - Change and reason
+   * - ``tlp_queue``
+     - staging bookkeeping: ``return_count``, ``window_valid`` and ``delay_count`` to ``stage_read``,
+       ``stage_count`` and the staging clock gate enables
+     - Synthesis built the arrival count, the window fill, the ring total and the clamp of each pop count
+       as a chain of adders, with five full adders among the 22 cells of the worst path. These counts
+       have two or three bits, so each is now decoded to one-hot form, and every sum, difference and clamp
+       of them is a table of AND and OR terms. A direct write needs an empty read pipeline, so its room
+       test is a table of the window, staging and return counts alone and does not wait for the
+       occupancy sum of all five counts.
+   * - ``tlp_queue``
+     - staging bookkeeping: ``window_valid`` and ``delay_count`` to ``bank_count``
+     - The bank count steps by the bank writes less the fetches, and both settle late from the room tests.
+       The two low bits now take the step, the upper six bits are prepared one up, one down and unchanged,
+       and the carry or borrow of the low bits picks one, so no 8-bit ripple follows the room tests.
+   * - ``tlp_ingress``
+     - ingress held count: ``port_desc`` to ``held``
+     - The held count of each queue steps by the headers taken less the entries that left. The headers
+       taken settle after the type decode and the full test, and the ripple of seven full adders behind
+       them is replaced by the same low-bit step and select.
+
+The credit update (``update_data`` and ``update_pool`` to ``pool_data``) and the arbitration loop keep
+release 1.1's RTL. The update's depth is one 13-bit sum of the pool, the update and the heads' credits, which
+synthesis maps as a ripple whatever form the RTL gives it, and the loop cannot be computed a cycle ahead.
+Both are left to the threshold-voltage and sizing steps of the layout.
+
+You prove the changes with ``make rtl-equivalence``. It reads release 1.1's RTL from commit 835df91 and
+proves the RTL equal to it at every port and register, register by register with the clock gates read as
+enables, at ``HEAD_DEPTH`` 2 and again at 3. ``make rtl-equivalence-bad`` runs the same proof on a copy whose
+staging clamp stops one entry short (``tests/equivalence/staging_clamp_one_short.patch``) and passes only
+when the checker ends with a difference at ``stage_read``.
+
+Terms that the queue never sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one-hot tables hold a term for every pair of operand values that the operand widths allow, and some
+pairs never occur. A mutant in such a term changes no port, so no testbench can catch it, and the proof of
+sign-off's mutant check runs on the whole block and can stay undecided. Sign-off's draw on this RTL left two
+such survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - Mutant
+     - Change
+     - Why the term is never set
+   * - 27
+     - queue 3, term (3, 0) of ``delayed_arrival_decoded`` takes the inverse of its delay operand, so it
+       is set by a return count of 3 with a delay count other than 0
+     - ``return_count`` is ``fetch_count`` one cycle later, and a fetch takes at most two entries, so the
+       return count never reaches 3
+   * - 31
+     - queue 5, term (4, 6) of ``ring_total_decoded`` stuck at 0, a staging count of 4 with 6 arrivals
+       into staging
+     - a cycle's arrivals are at most two bank returns and two writes, so at most 4 enter staging
+
+You prove both bounds with ``make queue-term-proof``, on ``tlp_queue`` alone in
+``tests/formal/queue_term_harness.sv``. The harness starts in reset, allows a reset at any step, and keeps
+the port rules of the queue: lane 1 writes only with lane 0, a pop takes valid heads alone, and the queue is
+never sent more than 128 entries. The banks give free read data and the staging clock gates stay open,
+because no count reads entry data. The return count below 3 and the staging input of at most 4 are proved
+at ``HEAD_DEPTH`` 2 and 3, so every term that needs more is never set, those of the two mutants included.
+Three reach tasks must fail, and each reaches its term within 9 cycles of reset: a return count of 2 with a
+delay count of 2, 4 arrivals into staging, and a staging count of 4 with 2 arrivals.
+``make queue-term-proof-bad`` applies ``tests/cases/queue_fetch_three.patch``, in which a queue fetches three
+bank entries wherever two fit, and passes only when both bounds fail.

@@ -56,6 +56,8 @@ module tlp_ingress (
   logic [7:0]       held_full;
   logic [7:0]       held_last;
   logic [7:0][1:0]  enqueue;
+  logic [7:0][3:0]  held_low_sum;
+  logic [7:0][7:0]  held_next;
 
   // Stamp counters
   logic [1:0][11:0] posted_sequence;
@@ -171,15 +173,27 @@ module tlp_ingress (
     end
   end
 
+  // Step held counts by entries in less entries out
+  // The entries in settle late, so the upper six bits are prepared for a carry, a borrow and
+  // neither, and the sum of the two low bits picks one.
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      held_low_sum[q] = {2'b00, held[q][1:0]} + {2'b00, enqueue[q]} - {2'b00, pop_taken[q]};
+      case (held_low_sum[q][3:2])
+        2'b01: held_next[q] = {held[q][7:2] + 6'd1, held_low_sum[q][1:0]};
+        2'b11: held_next[q] = {held[q][7:2] - 6'd1, held_low_sum[q][1:0]};
+        default: held_next[q] = {held[q][7:2], held_low_sum[q][1:0]};
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pop_taken <= '0;
       held <= '0;
     end else begin
       pop_taken <= pop;
-      for (int q = 0; q < 8; q++) begin
-        held[q] <= held[q] + {6'd0, enqueue[q]} - {6'd0, pop_taken[q]};
-      end
+      held <= held_next;
     end
   end
 

@@ -38,6 +38,7 @@ module tlp_queue #(
   logic [STAGE_DEPTH-1:0][63:0] stage_data;
   logic [2:0]                   stage_read;
   logic [2:0]                   stage_write;
+  logic [2:0]                   stage_write_next;
   logic [2:0]                   stage_count;
   logic [1:0][63:0]             stage_head;
 
@@ -68,27 +69,42 @@ module tlp_queue #(
   logic [3:0]                   room;
   logic                         write_fits;
   logic                         write_direct;
+  logic                         direct_fits;
   logic                         write_delay;
   logic [1:0]                   bank_write_count;
   logic                         wdata_load;
   logic [1:0]                   fetch;
   logic [8:0]                   held_count;
+  logic [3:0]                   bank_low_sum;
+  logic [5:0]                   bank_high_up;
+  logic [5:0]                   bank_high_down;
+  logic [7:0]                   bank_count_next;
 
   // Arrivals in sequence order
   logic [63:0]                  return_older;
   logic [63:0]                  return_younger;
   logic [63:0]                  late_older;
   logic [63:0]                  late_younger;
-  logic [1:0]                   late_count;
-  logic [2:0]                   arrival_count;
   logic [3:0][63:0]             arrival_entry;
+
+  // Decoded counts
+  logic [15:0]                  window_decoded;
+  logic [15:0]                  stage_decoded;
+  logic [15:0]                  return_decoded;
+  logic [15:0]                  direct_occupancy_decoded;
+  logic [15:0]                  direct_arrival_decoded;
+  logic [15:0]                  delayed_arrival_decoded;
+  logic [15:0]                  arrival_decoded;
+  logic [15:0]                  free_decoded;
 
   // Window candidates
   logic [SEQUENCE_DEPTH-1:0][63:0] sequence_entry;
-  logic [3:0]                   sequence_count;
-  logic [2:0]                   window_fill;
-  logic [2:0]                   ring_in;
-  logic [3:0]                   ring_total;
+  logic [15:0]                  sequence_decoded;
+  logic [15:0]                  fill_decoded;
+  logic [15:0]                  ring_in_decoded;
+  logic [15:0]                  ring_total_decoded;
+  logic [2:0][2:0]              moved_decoded;
+  logic [2:0][2:0]              stage_read_step;
   logic [2:0][HEAD_DEPTH-1:0][63:0] window_entry_option;
   logic [2:0][HEAD_DEPTH-1:0]   window_valid_option;
   logic [2:0][2:0]              stage_read_option;
@@ -121,6 +137,74 @@ module tlp_queue #(
     return difference[2:0];
   endfunction
 
+  // Decode a count
+  function automatic logic [15:0] decode(input logic [3:0] count);
+    logic [15:0] decoded;
+    decoded = '0;
+    decoded[count] = 1'b1;
+    return decoded;
+  endfunction
+
+  // Encode a decoded count in three bits
+  function automatic logic [2:0] encode(input logic [15:0] decoded);
+    logic [2:0] count;
+    count = 3'd0;
+    for (int k = 0; k < 16; k++) begin
+      count = count | ({3{decoded[k]}} & 3'(k));
+    end
+    return count;
+  endfunction
+
+  // Add decoded counts
+  // The sum wraps at 16, as the four-bit sums that it replaces do.
+  function automatic logic [15:0] decoded_sum(input logic [15:0] left, input logic [15:0] right);
+    logic [15:0] sum;
+    sum = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        sum[(i + j) % 16] = sum[(i + j) % 16] | (left[i] && right[j]);
+      end
+    end
+    return sum;
+  endfunction
+
+  // Take the lesser of two decoded counts
+  function automatic logic [15:0] decoded_least(input logic [15:0] left, input logic [15:0] right);
+    logic [15:0] least;
+    least = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        least[i < j ? i : j] = least[i < j ? i : j] | (left[i] && right[j]);
+      end
+    end
+    return least;
+  endfunction
+
+  // Subtract a decoded count, stopping at zero
+  function automatic logic [15:0] decoded_excess(input logic [15:0] count, input logic [15:0] taken);
+    logic [15:0] excess;
+    excess = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (i > j) begin
+          excess[i - j] = excess[i - j] | (count[i] && taken[j]);
+        end else begin
+          excess[0] = excess[0] | (count[i] && taken[j]);
+        end
+      end
+    end
+    return excess;
+  endfunction
+
+  // Mark occupancies that leave room for a write count
+  function automatic logic [15:0] room_mask(input logic [1:0] count);
+    logic [15:0] mask;
+    for (int v = 0; v < 16; v++) begin
+      mask[v] = {2'b00, count} <= 4'(FLOP_ENTRIES - 4'(v));
+    end
+    return mask;
+  endfunction
+
   // Count window entries
   always_comb begin
     window_count = 2'd0;
@@ -135,12 +219,21 @@ module tlp_queue #(
   assign room = FLOP_ENTRIES - occupancy;
   assign held_count = {1'b0, bank_count} + {5'd0, occupancy};
 
+  // Decode window, staging and return counts
+  assign window_decoded = decode({2'b00, window_count});
+  assign stage_decoded = decode({1'b0, stage_count});
+  assign return_decoded = decode({2'b00, return_count});
+  assign direct_occupancy_decoded = decoded_sum(decoded_sum(window_decoded, stage_decoded), return_decoded);
+
   // Route writes
   // A write goes to the flops only while the banks are empty. While a read is in flight it waits
   // one cycle in the write data registers, so that it lands behind the read and no bank round trip
-  // can leave the window empty.
+  // can leave the window empty. A direct write needs an empty read pipeline, so its room test is a
+  // table of the window, staging and return counts alone, and the staging results do not wait for
+  // the occupancy sum.
+  assign direct_fits = (direct_occupancy_decoded & room_mask(write_count)) != 16'd0;
   assign write_fits = {2'b00, write_count} <= room;
-  assign write_direct = bank_count == 8'd0 && fetch_count == 2'd0 && delay_count == 2'd0 && write_fits;
+  assign write_direct = bank_count == 8'd0 && fetch_count == 2'd0 && delay_count == 2'd0 && direct_fits;
   assign write_delay = bank_count == 8'd0 && (fetch_count != 2'd0 || delay_count != 2'd0) && write_fits;
   assign bank_write_count = (write_direct || write_delay) ? 2'd0 : write_count;
   assign wdata_load = write_count != 2'd0 && !write_direct;
@@ -154,6 +247,21 @@ module tlp_queue #(
     if (bank_count > 8'd1 && room > 4'd1) begin
       fetch = 2'd2;
     end
+  end
+
+  // Step bank count by writes less fetches
+  // Both counts settle late, so the upper six bits are prepared for a carry, a borrow and neither,
+  // and the sum of the two low bits picks one.
+  assign bank_low_sum = {2'b00, bank_count[1:0]} + {2'b00, bank_write_count} - {2'b00, fetch};
+  assign bank_high_up = bank_count[7:2] + 6'd1;
+  assign bank_high_down = bank_count[7:2] - 6'd1;
+
+  always_comb begin
+    case (bank_low_sum[3:2])
+      2'b01: bank_count_next = {bank_high_up, bank_low_sum[1:0]};
+      2'b11: bank_count_next = {bank_high_down, bank_low_sum[1:0]};
+      default: bank_count_next = {bank_count[7:2], bank_low_sum[1:0]};
+    endcase
   end
 
   // Register bank write inputs
@@ -212,7 +320,7 @@ module tlp_queue #(
     end else begin
       bank_write_pointer <= bank_write_pointer + {5'd0, bank_write_count};
       bank_read_pointer <= bank_read_pointer + {5'd0, fetch};
-      bank_count <= bank_count + {6'd0, bank_write_count} - {6'd0, fetch};
+      bank_count <= bank_count_next;
       fetch_count <= fetch;
       fetch_first <= bank_read_pointer[0];
       return_count <= fetch_count;
@@ -241,8 +349,11 @@ module tlp_queue #(
   assign return_younger = return_first ? bank_rdata[0] : bank_rdata[1];
   assign late_older = delay_count != 2'd0 ? bank_wdata[delay_first] : wr_entry0;
   assign late_younger = delay_count != 2'd0 ? bank_wdata[!delay_first] : wr_entry1;
-  assign late_count = write_direct ? write_count : delay_count;
-  assign arrival_count = {1'b0, return_count} + {1'b0, late_count};
+
+  // Count arrivals of each write case
+  assign direct_arrival_decoded = decoded_sum(return_decoded, decode({2'b00, write_count}));
+  assign delayed_arrival_decoded = decoded_sum(return_decoded, decode({2'b00, delay_count}));
+  assign arrival_decoded = write_direct ? direct_arrival_decoded : delayed_arrival_decoded;
 
   always_comb begin
     arrival_entry[0] = late_older;
@@ -292,34 +403,30 @@ module tlp_queue #(
     end
   end
 
-  assign sequence_count = {2'b00, window_count} + {1'b0, stage_count} + {1'b0, arrival_count};
+  assign sequence_decoded = decoded_sum(decoded_sum(window_decoded, stage_decoded), arrival_decoded);
 
   // Split arrivals between window and staging
-  always_comb begin
-    window_fill = 3'd0;
-    if (stage_count == 3'd0) begin
-      window_fill = 3'(HEAD_DEPTH) - {1'b0, window_count};
-      if (arrival_count < window_fill) begin
-        window_fill = arrival_count;
-      end
-    end
-  end
-
-  assign ring_in = arrival_count - window_fill;
-  assign ring_total = {1'b0, stage_count} + {1'b0, ring_in};
+  // The window takes arrivals only while staging is empty.
+  assign free_decoded = stage_count == 3'd0 ? decode(4'(HEAD_DEPTH) - {2'b00, window_count}) : decode(4'd0);
+  assign ring_in_decoded = decoded_excess(arrival_decoded, free_decoded);
+  assign ring_total_decoded = decoded_sum(stage_decoded, ring_in_decoded);
+  assign fill_decoded = decoded_least(arrival_decoded, free_decoded);
 
   // Write arrivals into staging
   // Every arrival that the window cannot take without a pop is written here. A pop then takes it
   // from the arrival itself and steps the read index past its slot, so the write never waits for
   // the pop count.
   always_comb begin
-    logic [2:0] offset;
-    logic [1:0] index;
+    logic [2:0]  offset;
+    logic [15:0] above;
     for (int s = 0; s < STAGE_DEPTH; s++) begin
       offset = ring_distance(stage_write, 3'(s));
-      index = 2'(window_fill + offset);
-      stage_load[s] = offset < ring_in;
-      stage_data[s] = arrival_entry[index];
+      above = 16'hfffe << offset;
+      stage_load[s] = (ring_in_decoded & above) != 16'd0;
+      stage_data[s] = '0;
+      for (int j = 0; j < 4; j++) begin
+        stage_data[s] = stage_data[s] | ({64{fill_decoded[2'(3'(j) - offset)]}} & arrival_entry[j]);
+      end
     end
   end
 
@@ -340,28 +447,52 @@ module tlp_queue #(
     assign stage_entry[s] = slot_entry;
   end
 
+  // Step the write index past the staged arrivals
+  always_comb begin
+    stage_write_next = 3'd0;
+    for (int k = 0; k < 8; k++) begin
+      stage_write_next = stage_write_next | ({3{ring_in_decoded[k]}} & ring_add(stage_write, 3'(k)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_write <= 3'd0;
     end else begin
-      stage_write <= ring_add(stage_write, ring_in);
+      stage_write <= stage_write_next;
+    end
+  end
+
+  // Clamp each pop count at the staging total
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      for (int m = 0; m < 3; m++) begin
+        if (m < p) begin
+          moved_decoded[p][m] = ring_total_decoded[m];
+        end else if (m == p) begin
+          moved_decoded[p][m] = (ring_total_decoded & (16'hffff << p)) != 16'd0;
+        end else begin
+          moved_decoded[p][m] = 1'b0;
+        end
+      end
     end
   end
 
   // Prepare one next state per pop count
   always_comb begin
-    logic [3:0] moved;
+    for (int m = 0; m < 3; m++) begin
+      stage_read_step[m] = ring_add(stage_read, 3'(m));
+    end
     for (int p = 0; p < 3; p++) begin
       for (int i = 0; i < HEAD_DEPTH; i++) begin
         window_entry_option[p][i] = sequence_entry[i + p];
-        window_valid_option[p][i] = 4'(i + p) < sequence_count;
+        window_valid_option[p][i] = (sequence_decoded >> (i + p + 1)) != 16'd0;
       end
-      moved = 4'(p);
-      if (ring_total < moved) begin
-        moved = ring_total;
+      stage_read_option[p] = 3'd0;
+      for (int m = 0; m < 3; m++) begin
+        stage_read_option[p] = stage_read_option[p] | ({3{moved_decoded[p][m]}} & stage_read_step[m]);
       end
-      stage_read_option[p] = ring_add(stage_read, moved[2:0]);
-      stage_count_option[p] = 3'(ring_total - moved);
+      stage_count_option[p] = encode(decoded_excess(ring_total_decoded, decode(4'(p))));
     end
   end
 

@@ -112,3 +112,41 @@ mutant-equivalence: $(PLATFORM_COPY)/STACK $(RTL_FILES) tools/eqcheck_mutant.yam
 # The reset of counter 27 inverted, which the testbench catches: a difference at that counter
 mutant-equivalence-bad: $(PLATFORM_COPY)/STACK $(RTL_FILES) tools/eqcheck_mutant.yaml.in
 	$(call equiv_mutant,$(EQUIV_DIR)/mutant_bad,counter27_reset_inverted,1,u_counters.g_counter[27].value)
+
+# RTL against release 1.1's RTL, at the ports
+# Release 1.1's RTL is read from its commit with its own file list and stays the reference, with its word cells. The
+# RTL is mapped to gates as a mutant is, and takes the mutant's place in the same job, so clock gates count as
+# enables and every register has to pair by name.
+EQUIV_RELEASE_1_1 = 835df91
+EQUIV_RELEASE_FILES = $(shell git show $(EQUIV_RELEASE_1_1):design.json | \
+	$(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+
+# Arguments: folder, folder that holds the RTL to check, expected exit code, a line that the log must hold, options
+# that the front end reads ahead of the files of both designs (a parameter of the top).
+define equiv_release
+	rm -rf $(1)/in $(1)/release
+	mkdir -p $(1)/in $(1)/release
+	git archive $(EQUIV_RELEASE_1_1) rtl | tar -x -C $(1)/release
+	$(call equiv_read,$(5) $(addprefix $(abspath $(1))/release/,$(EQUIV_RELEASE_FILES)),$(1)/in/reference.v,,)
+	$(call equiv_read,$(5) $(addprefix $(abspath $(2))/,$(RTL_FILES)),$(1)/in/mutant.v,,$(EQUIV_MUTANT_GATES))
+	$(call equiv_job,tools/eqcheck_mutant.yaml.in,$(1)/job.yaml,$(EQUIV_MUTANT_LIBS))
+	$(call equiv_run,$(1),$(3),$(4))
+endef
+
+.PHONY: rtl-equivalence rtl-equivalence-bad
+
+# Both head window depths that the specification allows
+rtl-equivalence: $(PLATFORM_COPY)/STACK $(RTL_FILES) tools/eqcheck_mutant.yaml.in
+	$(call equiv_release,$(EQUIV_DIR)/release_1_1,$(CURDIR),0,Verdict: EQUIVALENT)
+	$(call equiv_release,$(EQUIV_DIR)/release_1_1_depth3,$(CURDIR),0,Verdict: EQUIVALENT,-G HEAD_DEPTH=3)
+
+# The same check on a copy of the RTL whose staging clamp stops one short, which has to fail at stage_read
+EQUIV_RELEASE_BAD_DIR = $(EQUIV_DIR)/release_1_1_bad
+
+rtl-equivalence-bad: $(PLATFORM_COPY)/STACK $(RTL_FILES) tools/eqcheck_mutant.yaml.in \
+		tests/equivalence/staging_clamp_one_short.patch
+	rm -rf $(EQUIV_RELEASE_BAD_DIR)
+	mkdir -p $(EQUIV_RELEASE_BAD_DIR)/rtl
+	cp $(RTL_FILES) $(EQUIV_RELEASE_BAD_DIR)/rtl/
+	patch --no-backup-if-mismatch -p1 -d $(EQUIV_RELEASE_BAD_DIR) < tests/equivalence/staging_clamp_one_short.patch
+	$(call equiv_release,$(EQUIV_RELEASE_BAD_DIR),$(EQUIV_RELEASE_BAD_DIR),1,u_queue.stage_read)
