@@ -114,10 +114,12 @@ mutant-equivalence-bad: $(PLATFORM_COPY)/STACK $(RTL_FILES) tools/eqcheck_mutant
 	$(call equiv_mutant,$(EQUIV_DIR)/mutant_bad,counter27_reset_inverted,1,u_counters.g_counter[27].value)
 
 # RTL against release 1.1's RTL, at the ports
-# Release 1.1's RTL is read from its commit with its own file list and stays the reference, with its word cells. The
+# The reference is release 1.1's RTL with the register files' clock gates (commit c69f785), since the gates change
+# the macros' clock pins, which the checker compares, and are judged by the bench and the register files' model
+# instead. It is read from its commit with its own file list and keeps its word cells. The
 # RTL is mapped to gates as a mutant is, and takes the mutant's place in the same job, so clock gates count as
 # enables and every register has to pair by name.
-EQUIV_RELEASE_1_1 = 835df91
+EQUIV_RELEASE_1_1 = c69f785
 EQUIV_RELEASE_FILES = $(shell git show $(EQUIV_RELEASE_1_1):design.json | \
 	$(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 

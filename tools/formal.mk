@@ -115,3 +115,38 @@ handshake-mutant-proofs-bad: $(ECO_MUTANT_INPUTS)
 	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_06,outputs_2_3,2,failed assertion eco_mutant_miter.hrdata_equal)
 	$(call eco_mutant_setup,$(FORMAL_DIR)/eco_mutant_13,tests/eco_mutants/13_data_outside_lookup.patch)
 	$(call formal_run_tasks,$(FORMAL_DIR)/eco_mutant_13,lemma_2_3,2,u_mutant.settled_data)
+
+# Staging table terms of the queue that no sequence at its ports sets
+QUEUE_TERM_SOURCES = tests/formal/queue_term_harness.sv tests/formal/queue_free_bank.sv tests/formal/queue_open_gate.sv
+QUEUE_TERM_INPUTS = rtl/tlp_queue.sv $(QUEUE_TERM_SOURCES) tools/formal_queue_terms.sby
+QUEUE_TERM_PROOFS = return_depth_2 return_depth_3 ring_in_depth_2 ring_in_depth_3
+QUEUE_TERM_CASES = reach_return_delay reach_ring_in_four reach_stage_four
+QUEUE_TERM_BAD = tests/cases/queue_fetch_three.patch
+
+# Prepare the harness with the queue, patched when a patch is given
+# Arguments: folder, patch or nothing.
+define queue_term_setup
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp rtl/tlp_queue.sv $(1)/rtl/
+	$(if $(2),patch --no-backup-if-mismatch -p1 -d $(1) < $(2))
+	cp $(1)/rtl/tlp_queue.sv $(QUEUE_TERM_SOURCES) $(1)/
+	cp tools/formal_queue_terms.sby $(1)/job.sby
+endef
+
+.PHONY: queue-term-proof queue-term-proof-bad
+
+# Unbounded proofs that the return operand stays below 3 and the staging input at most 4
+# They hold for any port sequence within the queue's port rules, at both head window depths, so the
+# staging terms that need more can never be set. Each reach task claims that a live term next to them
+# is never set, and has to fail.
+queue-term-proof: $(QUEUE_TERM_INPUTS)
+	$(call queue_term_setup,$(FORMAL_DIR)/queue_terms,)
+	$(call formal_run_tasks,$(FORMAL_DIR)/queue_terms,$(QUEUE_TERM_PROOFS),0,DONE (PASS, rc=0))
+	$(call formal_run_tasks,$(FORMAL_DIR)/queue_terms,$(QUEUE_TERM_CASES),2,failed assertion queue_term_harness.unreached)
+
+# Same proofs on a queue that fetches three bank entries wherever two fit, which both have to fail
+queue-term-proof-bad: $(QUEUE_TERM_INPUTS) $(QUEUE_TERM_BAD)
+	$(call queue_term_setup,$(FORMAL_DIR)/queue_terms_bad,$(QUEUE_TERM_BAD))
+	$(call formal_run_tasks,$(FORMAL_DIR)/queue_terms_bad,return_depth_2,2,failed assertion queue_term_harness.return_below_three)
+	$(call formal_run_tasks,$(FORMAL_DIR)/queue_terms_bad,ring_in_depth_2,2,failed assertion queue_term_harness.ring_in_within_four)
