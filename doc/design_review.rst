@@ -289,6 +289,99 @@ design.
        phase at hclk of 2.1, 2.8, 3.2 and 16 clk_core periods, mutant 17 (ro_en two stages late) killed
        at both periods by ``make eco-mutants``, Run 24
 
+Release 2.0, the 900 MHz grade
+------------------------------
+
+The plan of the 900 MHz grade was reviewed in one pass that read the requirements, the whole plan, release
+1.0's worst paths and drop runs and the register files' model and Liberty, and looked for faults against the
+budgets and at mode changes. G0 came from running release 1.1's testbench at the new period before the review.
+The last rows are faults found while the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G0
+     - Release 1.1's testbench at clk_core 1.111 ns fails both resets runs at cycle 819 on a correct
+       design: its six-cycle CTRL window counts clk_core cycles, while the crossing takes an hclk cycle
+       and two or three clk_core edges.
+     - high
+     - The interface states the crossing's latest point in hclk and clk_core edges, the testbench follows
+       it, and that testbench is locked for the grade.
+     - Run 24; ``make ci`` runs the whole testbench at 1.111 ns and at 1.25 ns (``check-bench-1.25``);
+       mutant 17 (ro_en two stages late) killed at both periods by ``make handshake-mutants``
+   * - G1
+     - Register file clock gates put in as ordinary tree sinks: the clock step reconnects the macro pins to
+       an ungated buffer, or an ICGx1 gives 156 ps of delay and 325 ps of slew at SS and clocks the macros
+       after their flops, which costs about 140 ps more hold on some 1,360 macro inputs.
+     - high
+     - Two ICGx5 gates per register file, enabled by the registered ``ren`` and ``wen``, SE on
+       ``scan_en``; the clock step keeps them as the macros' clock drivers, early on the tree, and stops
+       if a macro clock pin is not alone on its own gate.
+     - Run 27: macro lead over its input flops 14 to 30 ps at FF, into-macro hold +16.6 ps, 3,248 hold
+       buffers against 3,604 ungated, gate slew 47 ps at TT
+   * - G2
+     - The drop was estimated at average activity. One queue streaming two in and two out clocks its banks
+       every cycle, at the banks where the worst drop lies, and M7 has no room for a wider strap.
+     - high
+     - The power window is the testbench's steady phase; the drop is also run on the posted-drain window;
+       margin comes from M5 and M6, not M7.
+     - sign-off's ir check on the steady window and ``make ir-drain`` on the posted-drain window
+   * - G3
+     - The budget of 0.95 ns left out the 5% data derate and about 100 ps of wire, which leave 20 to 23 LVT
+       stages. The arbitration loop and every path under +139 ps at 800 MHz fail.
+     - medium
+     - Every failing endpoint listed before any change; counts decoded as tables; SLVT on the loop's cone
+       first.
+     - Run 25 (176 endpoints, four families), the RTL changes proved by ``make rtl-equivalence``, Run 28
+   * - G4
+     - A region for the egress registers adds 30 to 90 um of buffered wire after the arbiter to gain on an
+       output path that keeps about 70 ps.
+     - medium
+     - No region on the egress registers; their outputs would be buffered toward the edge only if that
+       path bound.
+     - Run 28: the egress outputs keep +88.9 ps, no output buffer added
+   * - G5
+     - "The grade is then named by the clock it meets" would release a missed 900 MHz target as met.
+     - medium
+     - Removed: a missed target stays open with its best figure, and the grade is not signed off while it
+       is open.
+     - the README's table of targets and ``tb/pending``
+   * - 2.0, pins
+     - The pin placer chose pin places on each run from the netlist, so a new netlist moved 322 of the 384
+       pins off release 1.1's places, which the chip top cannot take.
+     - high
+     - Every pin is placed from the committed pin order, with its layer and centre, and the placement step
+       stops if a port has no row there.
+     - Run 28, sign-off's frozen check of ports, pins, pin order and outline
+   * - 2.0, gates on the tree
+     - The 36 register file gates hung straight where the early buffers had hung landed on four tree nets,
+       up to 14 on one, slowed the flops below them by about 20 ps at FF and took about 1,400 more hold
+       buffers.
+     - medium
+     - One BUFx12f per pin channel drives its four gates from three tree stages above the nearby flops.
+     - Run 27
+   * - 2.0, table terms
+     - The one-hot tables of the queue hold terms for operand pairs that never occur. Sign-off's mutant
+       draw put two mutants in such terms, which no testbench can catch, and its own proof stayed
+       undecided.
+     - low
+     - No change to the design: a proof bounds the return count below 3 and the staging input to 4, so
+       neither term is ever set.
+     - ``make queue-term-proof`` and its failing case
+   * - 2.0, timer
+     - The router's timer takes a gate's inputs that carry one signal as switching together, which read
+       up to 25 ps worse than sign-off on single endpoints of release 1.1's layout.
+     - low
+     - The endpoint list turns that setting off, and then agrees with sign-off within 0.3 ps on every
+       endpoint.
+     - Run 25
+
 Proposals not taken
 -------------------
 
