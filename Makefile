@@ -6,6 +6,11 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Release 1.0's RTL, read from its commit for the checks that must fail on it, before the includes that use it
+RELEASE_1_0 = 88a94cb
+RELEASE_1_0_RTL = $(BUILD)/release_1_0_rtl
+RELEASE_1_0_RTL_STAMP = $(RELEASE_1_0_RTL)/stamp
+
 include tools/tools.mk
 include tools/views.mk
 include tools/dft.mk
@@ -75,10 +80,7 @@ check-layout: $(FINAL_DEF)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
 
-# Release 1.0's RTL, read from its commit, for the checks that must fail on it
-RELEASE_1_0 = 88a94cb
-RELEASE_1_0_RTL = $(BUILD)/release_1_0_rtl
-RELEASE_1_0_RTL_STAMP = $(RELEASE_1_0_RTL)/stamp
+# Release 1.0's RTL, read from its commit
 
 $(RELEASE_1_0_RTL_STAMP):
 	rm -rf $(RELEASE_1_0_RTL)
