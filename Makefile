@@ -101,12 +101,17 @@ handshake-mutants: scripts/eco_mutants.py $(wildcard tests/eco_mutants/*.patch) 
 OLD_RTL_BENCH = $(BUILD)/bench_on_1_0
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + ["rtl/models/ICGx1_ASAP7_75t_L.sv", "rtl/models/ICGx5_ASAP7_75t_L.sv", "rtl/models/fakeregfile_64x64.sv", "rtl/models/fakeregfile_32x46.sv"] + d["bench"]["files"]))')
 
+# Release 1.0's own file list and models, with this testbench
+OLD_RTL_SOURCES = $(shell git show $(RELEASE_1_0):design.json | $(PYTHON) -c 'import json, sys; d = json.load(sys.stdin); \
+	print(" ".join(d["files"] + ["rtl/models/ICGx1_ASAP7_75t_L.sv", "rtl/models/fakeregfile_64x64.sv", \
+	"rtl/models/fakeregfile_32x46.sv"]))') $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
 bench-on-1.0-fails: $(RELEASE_1_0_RTL_STAMP)
 	rm -rf $(OLD_RTL_BENCH)
 	mkdir -p $(OLD_RTL_BENCH)
 	cp -r $(RELEASE_1_0_RTL)/rtl tb $(OLD_RTL_BENCH)/
 	cd $(OLD_RTL_BENCH) && verilator --binary --timing -Wno-fatal -j 4 --top-module tlp_order_tb -Mdir obj -o bench \
-		$(BENCH_SOURCES) > build.log 2>&1
+		$(OLD_RTL_SOURCES) > build.log 2>&1
 	$(OLD_RTL_BENCH)/obj/bench +test=resets +verilator+rand+reset+2 +verilator+seed+11 +period_ns=1.25 \
 		> $(OLD_RTL_BENCH)/resets.log || true
 	grep -q "^BENCH FAIL" $(OLD_RTL_BENCH)/resets.log
