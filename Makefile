@@ -25,7 +25,8 @@ FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
 .PHONY: all ci check-design check-bench-1.25 check-reference check-early check-floorplan check-cases check-layout model \
-	proofs handshake-mutants bench-on-1.0-fails signoff release release-1.0 release-1.1 clean
+	proofs handshake-mutants bench-on-1.0-fails signoff release release-1.0 release-1.1 clean ir-drain footprint \
+	footprint-check
 
 all: place
 
@@ -80,8 +81,29 @@ check-layout: $(FINAL_DEF)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
 
-# Release 1.0's RTL, read from its commit
+# Static drop on the bench's posted-drain window, reported beside sign-off's figure of the steady window
+IR_DRAIN = $(BUILD)/ir_drain
 
+ir-drain: platform $(FINAL_DEF) scripts/power_window.py
+	$(PYTHON) scripts/power_window.py --config $(CONFIG) --from-ns posted_drain_start_ns --to-ns posted_drain_end_ns \
+		--out $(IR_DRAIN)
+	signoff run $(IR_DRAIN)/$(notdir $(CONFIG)) --only power,ir --out $(BUILD)/signoff_ir_drain
+
+# Footprint of release 1.1, the start of sign-off's frozen check
+# make footprint writes the extract from release 1.1's final DEF rebuilt by make release-1.1, and make
+# footprint-check shows that the committed extract is what that DEF gives.
+RELEASE_1_1_DEF = $(BUILD)/releases/1.1/build/eco/flow/tlp_order_final.def
+FOOTPRINT = signoff/tlp_order_1_1_footprint.def
+FOOTPRINT_SOURCE = release 1.1's final DEF, rebuilt from commit $(RELEASE_1_1) by make release-1.1
+FOOTPRINT_ARGS = --def $(RELEASE_1_1_DEF) --config flow/config.mk --source "$(FOOTPRINT_SOURCE)"
+
+footprint: platform
+	$(LAYOUT_SCRIPT) scripts/footprint.py $(FOOTPRINT_ARGS) --out $(FOOTPRINT)
+
+footprint-check: platform
+	$(LAYOUT_SCRIPT) scripts/footprint.py $(FOOTPRINT_ARGS) --check $(FOOTPRINT)
+
+# Release 1.0's RTL, read from its commit
 $(RELEASE_1_0_RTL_STAMP):
 	rm -rf $(RELEASE_1_0_RTL)
 	mkdir -p $(RELEASE_1_0_RTL)

@@ -28,3 +28,5 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 26_grade_start,835df91,route,0.038,0.000,0.009,0,0,,release 1.1 sources with the locked bench and limits at clk_core 1.111 ns: lock design bench coverage mutants pass (30 of 30 and 19 of 20); first routed layout with release 1.1 flow: sign-off slack clocks electrical pass (setup +38.5 ps hold +9.0 ps) SLVT 4.6% 68184 instances
 27_regfile_clock_gates,,route,0.0345,0.000,0.0126,,0,,two ICGx5 gates a register file enabled by the registered ren and wen with SE on scan_en behind one BUFx12f a pin channel; bench coverage mutants pass; routed 3248 hold buffers against 3604 ungated (router extraction); gated pins idle in the steady window
 28_grade_flow,,signoff timing,0.041,0.000,0.0152,43,0,,release 1.1 RTL at 1.111 ns (no register file gates): SLVT by cone 6.2% at placement; ID-table regions; hold padding by branch; margin ECO at SS TT FF; pins from the frozen order; sign-off slack clocks electrical pass
+29_power_windows_grid,,signoff power ir,,,,,0,,ungated layouts at 1.111 ns: steady window 140.8 mW 4.01% VDD 3.96% VSS; posted-drain 134.5 mW 3.96%; denser M6 and wider M5 over the macro rows 3.11% and 3.03%; grid change not taken once the register files were gated
+30_footprint,,signoff frozen,,,,,,,committed extract of release 1.1 pins pin order and outline from its rebuilt final DEF (md5 e1d7c4a6 as in Run 23); frozen check failed on layouts whose pins the pin placer moved (333 pins)

@@ -1,5 +1,5 @@
 # Release 2.0, the 900 MHz grade
-include = ["signoff/tlp_order.limits.toml", "signoff/tlp_order.sources.toml"]
+include = ["signoff/tlp_order.limits.toml", "signoff/tlp_order.sources.toml", "signoff/tlp_order.frozen.toml"]
 design = "design.json"
 patience = 3
 
@@ -34,6 +34,12 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
+
+# Power window: the workload's steady full-rate phase, so that idle and drain phases do not dilute it
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[mode]]
 name = "func"
