@@ -24,10 +24,11 @@ KNOWN_DEVIATIONS = [
 ]
 
 # Differences on the safe side only, as (clock, port pattern, check, bound in ps that the model may lose)
-# Release 1.1's ECO gave the AHB address inputs new loads in the held address register, far from the old ones
-# on the same nets, and the lumped pin reads their hold up to 16 ps tighter than sign-off does.
+# The AHB address inputs reach their registers over long nets, and the lumped pin
+# reads their hold up to 16 ps and, in release 2.0's layout, their setup up to 16.5 ps tighter than sign-off does.
 PESSIMISTIC_DEVIATIONS = [
     ("hclk", "haddr[[]*]", "hold", 16.0),
+    ("hclk", "haddr[[]*]", "setup", 17.0),
 ]
 
 # Hand-off constraints time every port exactly as sign-off does
