@@ -148,8 +148,10 @@ proofs: handshake-proof handshake-proof-bad handshake-mutant-proofs handshake-mu
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
+# The posted-drain window's drop runs after the whole run, since two sign-off runs side by side pass the memory.
 signoff: final check-layout proofs check-views check-bench-1.25
 	signoff run $(CONFIG) --out $(BUILD)/signoff/tlp_order $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory ir-drain
 
 # Release bars on the build that make signoff judged, with nothing pending
 release:
