@@ -6,6 +6,14 @@ facing the central switch core on the east. These notes give what you need to pl
 ports, their handshakes and the register map are in tlp_order Interface. The block's outline and figures are in tlp_order
 Specification, section Floorplan.
 
+Release 2.0 is the 900 MHz grade of release 1.1 and takes its place at the chip top. clk_core runs at 1.111 ns
+at SS, 0.63 V and 100 C, and hclk and the shift mode keep their periods. The ports, pin places, pin order,
+outline and M7 reservation are those of release 1.1, and sign-off's frozen check found no change in any of
+them (Run 32). The views keep their names, and the pins of the LEF abstract are equal to release 1.1's. What
+you renew is the content of the models and constraints, the clock arrival that you balance to, and the
+supply figures. The timing, clock and supply figures below come from the routed layout of Run 32 unless
+they name another run.
+
 Pin edges
 ---------
 
@@ -33,11 +41,12 @@ Timing budgets
 --------------
 
 The west and east budgets are the share of the clk_core period that you may spend outside the block, and
-the north budget is that of the hclk period. They count from the mean clock arrival at the block's
-registers, so your clock to a neighbour must arrive at the same mean time as inside the block, and any
-skew between the two is yours to budget. The block assumes that a BUFx4_ASAP7_75t_L drives each input
-and that each output drives 5 fF. If your neighbour is farther away or drives more weakly, you must
-buffer at the chip level. ``rst_core_n`` is asynchronous and bounded by one clk_core period.
+the north budget is that of the hclk period. They are release 1.1's budgets in ns, now against a clk_core
+period of 1.111 ns. They count from the mean clock arrival at the block's registers, so your clock to a
+neighbour must arrive at the same mean time as inside the block, and any skew between the two is yours to
+budget. The block assumes that a BUFx4_ASAP7_75t_L drives each input and that each output drives 5 fF. If
+your neighbour is farther away or drives more weakly, you must buffer at the chip level. ``rst_core_n`` is
+asynchronous and bounded by one clk_core period.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +82,7 @@ out of reset, so your software polls STATUS after each core reset until a read a
 follows your AHB system and is independent of ``rst_core_n``. It must stay low for 2 hclk cycles, at any
 hclk period from 2.1 to 16 clk_core periods, and your reset controller needs to know nothing of
 clk_core. Release 1.0 asked for the longer of 2 hclk and 12 clk_core cycles, and a system built for it
-also meets release 1.1. In scan shift, hold both resets high.
+also meets releases 1.1 and 2.0. In scan shift, hold both resets high.
 
 Routing over the block
 ----------------------
@@ -93,20 +102,58 @@ columns lie at x = 19.600 + 43.008 i um and the VSS columns at x = 24.976 + 43.0
 so a column sits every eight stripe periods, on the strap beside a stripe. ``signoff/tlp_order.sources.toml``
 lists them. Connect your supply to every feed point.
 
-At the workload the block draws 94.5 mW at TT, 79.8 mW of it in the register files' placeholder models,
-which is about 135 mA per rail at 0.7 V. From ideal feed points its own static drop is 18.3 mV (2.61%)
-on VDD and 17.9 mV (2.56%) on VSS (Run 15: static drop at the register files' Liberty power). These
-figures rest on the register files' typical-only models and are estimates. The drops of the levels add.
-With a chip budget of 3% per rail, as the block's own limit, the block takes 2.61% of it and your grid
-from the bumps to the feed points must stay within the remaining 0.39% (2.7 mV). A larger chip budget
-leaves your grid its difference to 2.61%.
+Each read and write port of the register files is clocked only in a cycle in which it reads or writes
+(see Register file clocks below), so the block's power follows the traffic. Sign-off takes its power in the
+steady full-rate phase of the testbench's workload run (3,384.9 to 6,720.9 ns), in which the queues keep their
+entries in flops and no register file port is clocked (Run 27). There the block draws 53.9 mW at TT, which is
+about 77 mA per rail at 0.7 V. The register files take 36.7 mW of it, since sign-off adds their specified
+power (2.0 mW for each 64x64 and 1.2 mW for each 32x46) to their models' own. From ideal feed points the
+block's own static drop in that window is 9.69 mV (1.38%) on VDD and 9.58 mV (1.37%) on VSS.
+
+In the posted-drain window of the same run (7,001.7 to 7,056.2 ns) queue 0 reads both its banks in 92% of
+the cycles (Run 27), so those banks draw more there than in the steady window. The drop in that window is
+produced by ``make ir-drain``, which the clean checkout's ``make signoff`` runs after the whole sign-off
+run. See the README for its figure.
+
+The drops of the levels add. With a chip budget of 3% per rail, as the block's own limit, the steady window
+leaves your grid from the bumps to the feed points 1.62% (11.3 mV). Take the larger of the block's two
+drops, the posted-drain one from the README, and give your grid what remains of your budget. These power
+and drop figures rest on the register files' typical-only models and are estimates.
 
 Clocks and hold at the boundary
 -------------------------------
 
 The port budgets count from the mean clock arrival at the block's flops, and the hand-off constraints
 below give, for each corner, the arrival at the reference register that sign-off takes for it. Balance
-your clock to each neighbour so that it arrives at that mean time.
+your clock to each neighbour so that it arrives at that mean time. Sign-off measured the block's tree as
+follows, counting the BUFx4_ASAP7_75t_L that drives each clock port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk_core, mean arrival at the flops
+     - 234.1
+     - 173.3
+     - 139.4
+   * - hclk, mean arrival at the flops
+     - 57.7
+     - 43.5
+     - 35.5
+   * - clk_core, farthest port register from the mean
+     - 23.0
+     - 17.2
+     - 14.3
+
+The clk_core arrival at SS is 9.0 ps later than release 1.1's 225.1 ps (Run 25), so a chip clock balanced
+for release 1.1 must be balanced again. The port registers of hclk lie within 1.1 ps of their mean at
+every corner. Over all of the block's registers sign-off reports a clk_core skew of 53.9 ps, and the
+largest clock slew at TT is 30.5 ps against the limit of 60 ps.
+
 Inside the block, the hold slack left at the boundary at FF in the functional mode, after 8 ps of hold
 uncertainty and 5% early derate, with a minimum input and output delay of 0 ps from the mean arrival, is:
 
@@ -118,21 +165,32 @@ uncertainty and 5% early derate, with a minimum input and output delay of 0 ps f
      - From the inputs
      - To the outputs
    * - west, link layer
-     - +31.1 ps
-     - +57.7 ps
+     - +16.2 ps
+     - +43.9 ps
    * - east, switch core
-     - +27.2 ps
-     - +70.5 ps
+     - +17.1 ps
+     - +62.1 ps
    * - north, AHB-Lite
-     - +16.4 ps
-     - +48.0 ps
+     - +20.2 ps
+     - +49.2 ps
    * - north, scan (``scan_out``)
      -
-     - +42.9 ps
+     - +50.9 ps
 
-The figures come from the routed layout of the release with sign-off's parasitics at FF. Flat timing at the chip top reads
-hold inside a block a few picoseconds worse than the block alone, which these margins cover. Any skew
-between your clock at a neighbour and the block's mean arrival comes off them.
+The figures come from the routed layout of Run 32 with sign-off's parasitics at FF. Flat timing at the chip
+top reads hold inside a block a few picoseconds worse than the block alone, which these margins cover. Any
+skew between your clock at a neighbour and the block's mean arrival comes off them.
+
+Register file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 the rclk and wclk pins of the 18 register files are no longer clocked in every cycle. Each
+port has a clock gate of its own (ICGx5_ASAP7_75t_L) inside the block, enabled by the registered ``ren`` or
+``wen`` that also drives the macro, with SE on ``scan_en``, so in shift mode every port is clocked. The
+gates hang on the block's own clk_core tree behind one buffer per pin channel, and nothing changes at the
+clock port. They clock each register file 14 to 30 ps ahead of the flops that drive its inputs at FF (Run
+27, from the router's extraction), which keeps the register files' hold cheap. The register files' timing
+rests on their typical-only models and is an estimate.
 
 Hand-off views
 --------------
@@ -165,7 +223,7 @@ that sign-off reads.
    * - ``make_stack.py``
      - the script that derives the seven-layer set-up from the installed ASAP7 kit
    * - ``tlp_order_pins.tsv``
-     - the pins of each edge in order, with their layer and place
+     - the pins of each edge in order, with their layer and place, unchanged from release 1.1
    * - ``tlp_order.sha256``
      - the database that the views come from, and the SHA-256 checksums of the GDS, SPEF and netlist
 
@@ -204,10 +262,12 @@ A chip-wide ``set_timing_derate -early 0.95`` and ``-late 1.05`` already does th
 scales cell and wire delays but not timing checks. The first two scale each clock-to-output arc as
 sign-off scales every cell and wire between the clock pin and the output. Never derate the setup and
 hold arcs (``-cell_check``), since they already hold the block's variation and would count it twice.
-Your own tree and wires up to the block's pins take your derates as usual.
+Your own tree and wires up to the block's pins take your derates as usual. These derates are release 1.1's,
+and ``make check-views`` holds the models under them to sign-off on the layout of Run 32 (see Timing
+models against sign-off).
 
 The capacitance of each output pin in the models is the block's own wire from its output buffer to the
-pin, up to 28 fF on the long east lanes. Your timer adds it to the load of your net, and the delay tables
+pin, up to 20 fF on the long east lanes. Your timer adds it to the load of your net, and the delay tables
 count it, so an output's delay holds the whole wire inside the block.
 
 The clock tree arcs give the nominal earliest and latest insertion delay from the clock pin to the
@@ -222,14 +282,14 @@ with your own derates on them.
      - clk_core insertion (ps)
      - hclk insertion (ps)
    * - SS
-     - 165.5 to 230.6
-     - 46.0 to 50.3
+     - 159.0 to 246.8
+     - 45.8 to 49.9
    * - TT
-     - 127.1 to 178.1
-     - 35.2 to 39.0
+     - 118.2 to 186.3
+     - 35.0 to 38.4
    * - FF
-     - 106.0 to 150.1
-     - 29.3 to 32.8
+     - 95.4 to 153.7
+     - 29.1 to 32.1
 
 Constraints
 ~~~~~~~~~~~
@@ -240,7 +300,7 @@ each port budget from the clock arrival at one reference register, the flop whos
 the mean of all flops, and takes that register's late arrival for a ``-max`` delay and its early arrival
 for a ``-min`` delay, on inputs and outputs alike. The files give the result as numbers: an input delay is
 the budget plus the arrival, and an output delay is the budget less it. For example, a west input at SS
-has a maximum input delay of 500 + 242.297 = 742.297 ps and a minimum input delay of 207.895 ps. The
+has a maximum input delay of 500 + 252.069 = 752.069 ps and a minimum input delay of 216.207 ps. The
 arrivals include the BUFx4_ASAP7_75t_L that drives the clock port. Read with the hand-off netlist and SPEF,
 the files give every port sign-off's slack, and ``make check-views`` holds them to it.
 
@@ -253,17 +313,17 @@ the files give every port sign-off's slack, and ``make check-views`` holds them 
      - clk_core, shift (ps)
      - hclk, both modes (ps)
    * - SS
-     - 242.297 late, 207.895 early
-     - 249.513 late, 213.052 early
-     - 64.918 late, 55.091 early
+     - 252.069 late, 216.207 early
+     - 254.069 late, 217.547 early
+     - 62.548 late, 52.919 early
    * - TT
-     - 180.220 late, 155.780 early
-     - 186.359 late, 159.593 early
-     - 48.720 late, 41.596 early
+     - 187.173 late, 159.380 early
+     - 188.642 late, 160.977 early
+     - 47.008 late, 40.014 early
    * - FF
-     - 146.054 late, 126.179 early
-     - 151.509 late, 130.208 early
-     - 39.508 late, 33.914 early
+     - 150.120 late, 128.701 early
+     - 151.554 late, 130.544 early
+     - 38.192 late, 32.779 early
 
 The shift mode counts clk_core from another register, since the case analysis on ``scan_en`` changes
 which registers the timer sees behind the clock gates, and with them the mean. Each file names its
@@ -282,90 +342,87 @@ sign-off's by more than 2 ps or 1%, whichever is larger, except by the known dif
 a slack is missing on either side. It then times the hand-off netlist, SPEF and constraints of each mode
 alone, and fails when any port's slack or the worst slack differs from sign-off's by more than 0.5 ps.
 
-The table below comes from ``make check-views`` on the routed layout of release 1.1, and shows the first,
+The table below comes from ``make check-views`` on the routed layout of Run 32, and shows the first,
 middle and last ports of each edge. A negative difference means that the model is the more pessimistic.
 
 ======  =====  ====================  =====  =============  ==========  ===============
 Corner  Edge   Port                  Check  Sign-off (ps)  Model (ps)  Difference (ps)
 ======  =====  ====================  =====  =============  ==========  ===============
-SS      east   ``egr_cu_data[4]``    setup  366.2          367.6       1.42
-SS      east   ``egr_cu_data[4]``    hold   92.9           90.9        -2.00
-SS      east   ``egr_cu_data[5]``    setup  358.3          359.6       1.33
-SS      east   ``egr_cu_data[5]``    hold   98.3           96.3        -1.97
-SS      east   ``egr_cu_hdr[3]``     setup  357.7          359.2       1.51
-SS      east   ``egr_cu_hdr[3]``     hold   94.0           91.9        -2.04
-SS      east   ``egr_lane0[0]``      setup  371.2          369.0       -2.24
-SS      east   ``egr_lane0[0]``      hold   179.5          181.4       1.85
-SS      east   ``egr_lane0[19]``     setup  294.3          292.4       -1.92
-SS      east   ``egr_lane0[19]``     hold   238.5          239.6       1.16
-SS      east   ``egr_valid[1]``      setup  385.8          383.2       -2.54
-SS      east   ``egr_valid[1]``      hold   161.1          162.8       1.71
-SS      north  ``haddr[6]``          setup  1341.9         1335.7      -6.24
-SS      north  ``haddr[6]``          hold   71.6           56.4        -15.17
-SS      north  ``hrdata[15]``        setup  1925.6         1924.9      -0.71
-SS      north  ``hrdata[15]``        hold   118.4          118.8       0.34
-SS      north  ``hrdata[2]``         setup  1927.5         1926.8      -0.67
-SS      north  ``hrdata[2]``         hold   115.9          116.2       0.33
-SS      north  ``hrdata[30]``        setup  1900.4         1899.7      -0.77
-SS      north  ``hrdata[30]``        hold   137.9          138.2       0.31
-SS      north  ``hsel``              setup  1538.9         1539.2      0.32
-SS      north  ``hsel``              hold   93.2           92.7        -0.48
-SS      north  ``hwdata[0]``         setup  1862.8         1862.8      0.02
-SS      north  ``hwdata[0]``         hold   74.3           73.5        -0.83
-SS      west   ``ing_cr_count[0]``   setup  498.3          495.9       -2.49
-SS      west   ``ing_cr_count[0]``   hold   177.0          179.0       1.96
-SS      west   ``ing_cr_count[11]``  setup  547.9          545.3       -2.66
-SS      west   ``ing_cr_count[11]``  hold   135.7          137.7       1.93
-SS      west   ``ing_desc0[32]``     setup  434.5          435.9       1.43
-SS      west   ``ing_desc0[32]``     hold   121.9          119.9       -2.03
-SS      west   ``ing_desc0[4]``      setup  408.2          410.1       1.94
-SS      west   ``ing_desc0[4]``      hold   135.2          132.8       -2.40
-SS      west   ``ing_desc1[45]``     setup  479.2          473.6       -5.57
-SS      west   ``ing_desc1[45]``     hold   91.6           95.0        3.42
-SS      west   ``ing_ready``         setup  516.4          513.9       -2.56
-SS      west   ``ing_ready``         hold   152.5          154.3       1.87
-FF      east   ``egr_cu_data[4]``    setup  475.7          477.2       1.56
-FF      east   ``egr_cu_data[4]``    hold   35.0           33.1        -1.91
-FF      east   ``egr_cu_data[5]``    setup  473.2          474.6       1.45
-FF      east   ``egr_cu_data[5]``    hold   36.7           34.9        -1.84
-FF      east   ``egr_cu_hdr[3]``     setup  477.5          479.1       1.56
-FF      east   ``egr_cu_hdr[3]``     hold   32.9           30.9        -2.00
-FF      east   ``egr_lane0[0]``      setup  477.8          475.4       -2.36
-FF      east   ``egr_lane0[0]``      hold   86.3           88.1        1.80
-FF      east   ``egr_lane0[19]``     setup  448.3          446.1       -2.19
-FF      east   ``egr_lane0[19]``     hold   113.3          114.9       1.63
-FF      east   ``egr_valid[1]``      setup  490.2          487.8       -2.40
-FF      east   ``egr_valid[1]``      hold   74.9           76.6        1.70
-FF      north  ``haddr[6]``          setup  1730.3         1727.6      -2.75
-FF      north  ``haddr[6]``          hold   25.5           17.8        -7.74
-FF      north  ``hrdata[15]``        setup  2006.8         2006.4      -0.43
-FF      north  ``hrdata[15]``        hold   55.1           55.3        0.19
-FF      north  ``hrdata[2]``         setup  2006.4         2006.0      -0.43
-FF      north  ``hrdata[2]``         hold   55.1           55.3        0.18
-FF      north  ``hrdata[30]``        setup  1997.2         1996.8      -0.42
-FF      north  ``hrdata[30]``        hold   64.4           64.5        0.19
-FF      north  ``hsel``              setup  1821.9         1822.0      0.16
-FF      north  ``hsel``              hold   38.3           38.0        -0.34
-FF      north  ``hwdata[0]``         setup  1974.7         1974.7      0.09
-FF      north  ``hwdata[0]``         hold   26.2           25.7        -0.47
-FF      west   ``ing_cr_count[0]``   setup  607.9          605.5       -2.45
-FF      west   ``ing_cr_count[0]``   hold   82.0           83.8        1.74
-FF      west   ``ing_cr_count[11]``  setup  630.5          628.0       -2.52
-FF      west   ``ing_cr_count[11]``  hold   62.1           63.9        1.78
-FF      west   ``ing_desc0[32]``     setup  577.9          579.3       1.41
-FF      west   ``ing_desc0[32]``     hold   47.2           45.0        -2.15
-FF      west   ``ing_desc0[4]``      setup  569.6          571.3       1.76
-FF      west   ``ing_desc0[4]``      hold   53.1           50.6        -2.44
-FF      west   ``ing_desc1[45]``     setup  586.7          583.5       -3.23
-FF      west   ``ing_desc1[45]``     hold   41.9           43.8        1.92
-FF      west   ``ing_ready``         setup  617.5          615.0       -2.48
-FF      west   ``ing_ready``         hold   72.6           74.4        1.76
+SS      east   ``egr_cu_data[4]``    setup  267.8          268.6       0.81
+SS      east   ``egr_cu_data[4]``    hold   60.3           59.1        -1.16
+SS      east   ``egr_cu_data[5]``    setup  266.8          267.3       0.49
+SS      east   ``egr_cu_data[5]``    hold   59.3           58.4        -0.84
+SS      east   ``egr_cu_hdr[3]``     setup  266.5          267.3       0.80
+SS      east   ``egr_cu_hdr[3]``     hold   58.8           57.6        -1.17
+SS      east   ``egr_lane0[0]``      setup  184.2          182.3       -1.88
+SS      east   ``egr_lane0[0]``      hold   217.5          218.5       1.03
+SS      east   ``egr_lane0[19]``     setup  181.3          179.5       -1.81
+SS      east   ``egr_lane0[19]``     hold   221.3          222.3       1.02
+SS      east   ``egr_valid[1]``      setup  272.7          271.3       -1.49
+SS      east   ``egr_valid[1]``      hold   140.6          141.4       0.88
+SS      north  ``haddr[6]``          setup  1369.7         1353.3      -16.35
+SS      north  ``haddr[6]``          hold   76.0           61.0        -15.02
+SS      north  ``hrdata[15]``        setup  1917.4         1916.8      -0.58
+SS      north  ``hrdata[15]``        hold   126.6          126.9       0.26
+SS      north  ``hrdata[2]``         setup  1922.7         1922.3      -0.44
+SS      north  ``hrdata[2]``         hold   119.8          120.0       0.20
+SS      north  ``hrdata[30]``        setup  1942.0         1941.5      -0.56
+SS      north  ``hrdata[30]``        hold   106.4          106.6       0.26
+SS      north  ``hsel``              setup  1563.8         1553.3      -10.45
+SS      north  ``hsel``              hold   103.7          103.3       -0.36
+SS      north  ``hwdata[0]``         setup  1872.4         1872.1      -0.23
+SS      north  ``hwdata[0]``         hold   79.5           79.0        -0.46
+SS      west   ``ing_cr_count[0]``   setup  427.7          426.2       -1.52
+SS      west   ``ing_cr_count[0]``   hold   115.3          116.4       1.07
+SS      west   ``ing_cr_count[11]``  setup  410.2          408.5       -1.68
+SS      west   ``ing_cr_count[11]``  hold   127.0          128.0       0.97
+SS      west   ``ing_desc0[32]``     setup  367.0          367.5       0.53
+SS      west   ``ing_desc0[32]``     hold   74.3           72.9        -1.46
+SS      west   ``ing_desc0[4]``      setup  375.3          376.3       0.97
+SS      west   ``ing_desc0[4]``      hold   65.3           63.5        -1.84
+SS      west   ``ing_desc1[45]``     setup  286.9          288.0       1.08
+SS      west   ``ing_desc1[45]``     hold   122.4          121.2       -1.22
+SS      west   ``ing_ready``         setup  408.7          407.1       -1.56
+SS      west   ``ing_ready``         hold   119.8          120.9       1.07
+FF      east   ``egr_cu_data[4]``    setup  353.8          354.9       1.08
+FF      east   ``egr_cu_data[4]``    hold   19.3           17.8        -1.43
+FF      east   ``egr_cu_data[5]``    setup  355.6          356.4       0.83
+FF      east   ``egr_cu_data[5]``    hold   17.7           16.6        -1.13
+FF      east   ``egr_cu_hdr[3]``     setup  353.7          354.8       1.04
+FF      east   ``egr_cu_hdr[3]``     hold   18.0           16.6        -1.33
+FF      east   ``egr_lane0[0]``      setup  323.3          321.4       -1.86
+FF      east   ``egr_lane0[0]``      hold   101.4          102.4       1.01
+FF      east   ``egr_lane0[19]``     setup  321.7          319.9       -1.87
+FF      east   ``egr_lane0[19]``     hold   102.7          103.7       1.02
+FF      east   ``egr_valid[1]``      setup  363.0          361.3       -1.66
+FF      east   ``egr_valid[1]``      hold   65.2           66.4        1.18
+FF      north  ``haddr[6]``          setup  1740.5         1732.8      -7.72
+FF      north  ``haddr[6]``          hold   28.9           21.3        -7.61
+FF      north  ``hrdata[15]``        setup  2002.2         2001.8      -0.32
+FF      north  ``hrdata[15]``        hold   59.6           59.7        0.11
+FF      north  ``hrdata[2]``         setup  2004.2         2004.0      -0.26
+FF      north  ``hrdata[2]``         hold   57.0           57.0        0.07
+FF      north  ``hrdata[30]``        setup  2012.1         2011.8      -0.32
+FF      north  ``hrdata[30]``        hold   49.7           49.9        0.12
+FF      north  ``hsel``              setup  1829.6         1824.6      -4.97
+FF      north  ``hsel``              hold   42.8           42.5        -0.23
+FF      north  ``hwdata[0]``         setup  1978.5         1978.4      -0.11
+FF      north  ``hwdata[0]``         hold   29.1           28.9        -0.20
+FF      west   ``ing_cr_count[0]``   setup  503.3          501.7       -1.66
+FF      west   ``ing_cr_count[0]``   hold   51.9           53.1        1.17
+FF      west   ``ing_cr_count[11]``  setup  494.8          493.0       -1.75
+FF      west   ``ing_cr_count[11]``  hold   58.6           59.7        1.12
+FF      west   ``ing_desc0[32]``     setup  466.8          467.6       0.78
+FF      west   ``ing_desc0[32]``     hold   26.5           25.1        -1.42
+FF      west   ``ing_desc0[4]``      setup  473.3          474.4       1.12
+FF      west   ``ing_desc0[4]``      hold   20.0           18.3        -1.70
+FF      west   ``ing_desc1[45]``     setup  441.1          442.1       1.02
+FF      west   ``ing_desc1[45]``     hold   42.1           40.5        -1.62
+FF      west   ``ing_ready``         setup  498.8          497.0       -1.70
+FF      west   ``ing_ready``         hold   55.4           56.6        1.16
 ======  =====  ====================  =====  =============  ==========  ===============
 
-Over all 328 compared ports, the differences lie in these ranges. Release 1.1's ECO gave the address
-inputs ``haddr`` new loads in the held address register, far from their old ones on the same nets, and the
-model reads their hold up to 15.7 ps tighter than sign-off does. That side is safe, and the comparison
-accepts it on ``haddr`` hold only; keep no extra margin for it.
+Over all 328 compared ports, the differences lie in these ranges.
 
 .. list-table::
    :header-rows: 1
@@ -377,47 +434,52 @@ accepts it on ``haddr`` hold only; keep no extra margin for it.
      - FF (ps)
    * - east, clk_core
      - setup
-     - -3.27 to +1.56
-     - -2.58 to +1.57
+     - -2.32 to +0.99
+     - -2.05 to +1.13
    * - east, clk_core
      - hold
-     - -2.18 to +2.01
-     - -2.00 to +1.86
+     - -1.31 to +1.11
+     - -1.49 to +1.25
    * - west, clk_core
      - setup
-     - -6.43 to +1.96
-     - -3.84 to +1.76
+     - -1.70 to +1.11
+     - -1.76 to +1.17
    * - west, clk_core
      - hold
-     - -7.63 to +4.85
-     - -4.45 to +2.83
+     - -7.11 to +1.07
+     - -3.90 to +1.21
    * - north, hclk
      - setup
-     - -6.25 to +0.32
-     - -2.77 to +0.16
+     - -16.44 to -0.18
+     - -7.81 to -0.09
    * - north, hclk
      - hold
-     - -15.73 to +0.34
-     - -8.05 to +0.20
+     - -15.66 to +0.28
+     - -8.03 to +0.14
 
-Two differences come from the Liberty format and no derate removes them, because they are offsets, not
-shares of a delay. The check allows each a bound of its own.
+The models differ from sign-off by more than 2 ps or 1% in three places. Each comes from the Liberty format,
+which gives a pin one capacitance, so your timer drives the pin as a lumped load where sign-off drives the
+wire behind it through its resistance. No derate removes them, because they are offsets, not shares of a
+delay, and the check allows each a bound of its own.
 
-- Liberty gives a pin one capacitance, so your timer drives the clk_core pin as a lumped load of 11.3 fF,
-  where sign-off drives the wire behind the pin through its resistance. In the model every clk_core arc
-  starts 2 to 2.5 ps late. Clock-to-output arcs and hold arcs of the inputs come out pessimistic by up
-  to 3.3 ps, and setup arcs of the inputs and early clock-to-output arcs optimistic by up to 2.0 ps. The
-  check allows 3.5 ps on every clk_core port. hclk's wire is short, and its ports stay within 1.1 ps.
-- A few west inputs reach their registers over long wires, which the model also lumps into the pin's
-  capacitance. ``ing_valid[1]`` hold (-7.6 ps at SS, -4.4 ps at FF) and ``ing_desc1[31]`` setup (-6.4 ps
-  at SS) are pessimistic. ``ing_desc1[43]`` hold (+4.8 ps at SS, +2.8 ps at FF) and ``ing_desc1[45]``
-  hold (+3.4 ps at SS) are optimistic. The check allows 10 ps on ``ing_valid`` and ``ing_desc1``.
+- The clk_core pin loads 9.8 fF, and in the model every clk_core arc starts about 1 to 2 ps late.
+  Clock-to-output arcs and hold arcs of the inputs come out pessimistic by up to 2.3 ps, and setup arcs of
+  the inputs and early clock-to-output arcs optimistic by up to 1.3 ps. The check allows 3.5 ps on every
+  clk_core port.
+- The AHB address inputs ``haddr`` reach their registers over long nets. The model reads their setup up to
+  16.4 ps and their hold up to 15.7 ps tighter than sign-off at SS, and 7.8 and 8.0 ps at FF. That side is
+  safe, and the check accepts it on ``haddr`` alone, up to 17 ps for setup and 16 ps for hold. Keep no
+  extra margin for it. ``hsel`` and ``hwrite`` read setup up to 10.5 ps tighter at SS, within 1% of their
+  slack of over 1.5 ns, and the other AHB ports stay within 0.7 ps.
+- The two ``ing_valid`` inputs also reach their registers over long wires. The model reads their hold up to
+  7.1 ps tighter at SS and 3.9 ps at FF, on the safe side. The check allows 10 ps on ``ing_valid`` and
+  ``ing_desc1``, and ``ing_desc1`` stays within 1.9 ps on this layout.
 
-The reset and scan ports are left out of the comparison. The model's hold arc of ``hresetn`` is 8.6 ps
-pessimistic at SS and 4.5 ps at FF, for the same reason as the west inputs.
+The reset and scan ports are left out of the comparison. The model's hold arc of ``hresetn`` lies within
+0.4 ps of sign-off at both corners.
 
-Time the boundary with the models and the derates above for setup, where the model is at most 2 ps
-optimistic. For hold into the block, keep 5 ps of margin on ``ing_desc1`` and ``ing_valid``, and 2 ps on
-every other clk_core port, or time those paths flat: the hand-off netlist, SPEF and constraints give
+Time the boundary with the models and the derates above. The model is at most 1.2 ps optimistic for setup
+into the block and 1.3 ps for hold at your registers behind the outputs. Keep 1.5 ps of margin on the hold
+of every clk_core port, or time those paths flat: the hand-off netlist, SPEF and constraints give
 sign-off's slack at every port within 0.5 ps, and a flat run with the block's netlist and SPEF under your
 top needs no margin.

@@ -754,10 +754,12 @@ at the west edge of the core.
        register and the egress registers next to the east pins. The AHB slave and the counters sit in
        the north-east corner under the AHB pins.
 
-Placement against the zones. ``runs/layout_units.png`` shows the placed block coloured by unit, and
-``scripts/layout_picture.py`` prints each unit's share of the zones. Registers carry their unit in their
+Placement against the zones. ``runs/layout_units.png`` shows release 1.0's placed block coloured by unit,
+and ``scripts/layout_picture.py`` prints each unit's share of the zones. Registers carry their unit in their
 names. Other cells take the unit of the registers that they drive, so the figures for combinational
-logic are approximate. The placement departs from the zones in four ways.
+logic are approximate. Release 1.0's placement departs from the zones in the four ways below. In release
+2.0 each ID table is held beside the bank pair of its head class by a region (``flow/regions.tcl``, Run 28),
+and the egress registers have no region; their worst output slack at SS is +131.2 ps (Run 32).
 
 .. list-table::
    :header-rows: 1
@@ -772,7 +774,7 @@ logic are approximate. The placement departs from the zones in four ways.
      - the write bus and the grant tree pull the window and staging logic toward the channel, and the
        pin channels hold only 393 um2 of rows each
    * - ID tables
-     - all four in the east zone, at 80 to 84% of the core's width
+     - all four in the east zone, at 80 to 84% of the core's width (release 1.0)
      - they talk only to ingress (counting) and the arbiter (zero flags), through a few wires, so the
        placer moves them out of the crowded central channel
    * - arbiter and credit pools
@@ -783,7 +785,7 @@ logic are approximate. The placement departs from the zones in four ways.
    * - egress
      - lane registers at 40 to 75% of the width, about 110 um from the east pins
      - the lanes are an OR tree of sixteen heads spread over the west two thirds. The output budget of
-       625 ps leaves the long wire to the pins room: the worst output slack at SS is +238 ps.
+       625 ps leaves the long wire to the pins room: the worst output slack at SS is +238 ps in release 1.0.
 
 Ingress and the credit return sit at the west end, and the scoreboard with its macros, the counters, the
 core registers and the AHB slave in the east zone, as planned. The east third of the core holds 31% of
@@ -885,32 +887,52 @@ adds about 10 mW. That is 63 mA per rail, so the grid from the feed points to th
 about 0.33 ohm on average. The macros alone draw 49 mA, which is why feed rows run through both macro
 rows.
 
-Sign-off computes the drop at the register files' own Liberty power, which is higher than this: each of
-the 18 placeholder models gives 4.43 mW from its two clock pins, 79.8 mW together, and the block draws
-94.5 mW at the workload (Run 15: static drop at the register files' Liberty power). At that power the
-routed grid drops 18.3 mV (2.61%) on VDD and 18.0 mV (2.57%) on VSS (Run 17: make signoff and the release
-run on a clean checkout). Both figures rest on the register files' typical-only models and are
-estimates.
+Sign-off computes the drop at the register files' Liberty power with the specified figure added to each
+instance, so that the drop is judged at no less than the specification. Its power window is the testbench's
+steady full-rate phase, in which the queues keep their entries in flops and no register file port is clocked
+(Run 27: register file clock gates). In release 2.0 the block draws 53.9 mW at TT in that window, 36.7 mW of
+it in the register files, and the routed grid drops 9.69 mV (1.38%) on VDD and 9.58 mV (1.37%) on VSS (Run
+32). In the posted-drain window queue 0 reads both its banks in 92% of the cycles, so those banks draw more
+there. ``make ir-drain`` gives the drop in that window, and the README gives its figure beside sign-off's.
+
+Releases 1.0 and 1.1 clocked every register file pin in every cycle. Each of the 18 placeholder models
+then gave 4.43 mW at 1.25 ns, 79.8 mW together, and the block drew 94.5 mW at the workload (Run 15:
+static drop at the register files' Liberty power). The routed grid of release 1.0 dropped 18.3 mV (2.61%)
+on VDD and 18.0 mV (2.57%) on VSS (Run 17: make signoff and the release run on a clean checkout). At
+1.111 ns the same clocking would have given about 141 mW and a drop of about 4.0% on release 1.1's layout
+(Run 29: static drop in two power windows). All power and drop figures rest on the register files'
+typical-only models and are estimates.
 
 Budgets
 -------
 
-Loop. The period of 1,250 ps less 40 ps of setup uncertainty, 20 ps of clock derate (5% of about 400 ps
-of clock path that launch and capture do not share), 75 ps of clock to Q and 25 ps of setup leaves 1,090
-ps. The 5% derate on the data path brings this to 1,038 ps of logic and wire. A loaded LVT stage takes 34
-to 41 ps at SS, so with 100 ps of wire the loop holds 22 to 27 stages. The arbiter is designed for 22.
+Loop. The period of 1,111 ps less 40 ps of setup uncertainty, about 20 ps of clock derate (5% of about
+400 ps of clock path that launch and capture do not share), 75 ps of clock to Q and 25 ps of setup leaves
+about 951 ps. The 5% derate on the data path and about 100 ps of wire leave about 800 ps of cell delay. A
+loaded LVT stage takes 34 to 41 ps at SS, so a cycle holds 20 to 23 LVT stages, or about 27 in SLVT at
+about 30 ps a stage. The arbitration loop has about 22 stages and cannot be computed a cycle ahead, so it
+lies at the edge of the LVT budget, and SLVT goes on its cone first. Release 1.1's routed layout, timed at
+1.111 ns before any change, missed by 73.0 ps at 176 endpoints, the loop's among them (Run 25). Release
+2.0 meets the period with +34.2 ps of setup slack at SS and 3.7% of its instances in SLVT (Run 32).
 
-Flops. Synthesis at ``HEAD_DEPTH`` 2 keeps 10,107 registers, 8 fewer than at depth 3 (Run 01: first synthesis and the head window depth).
-The windows, staging buffers and bank input registers of the eight queues hold most of them, followed by
-the 41 counters, the ID tables and the scoreboard's summary and macro inputs.
+At the 1,250 ps of releases 1.0 and 1.1 the same sum left 1,090 ps, or 1,038 ps of logic and wire after
+the data derate, which held 22 to 27 LVT stages with 100 ps of wire. The arbiter was designed for 22.
 
-Instances. The plan counted 47,000 instances after placement, fill and taps aside. The placed block holds
-about 63,600. The plan left out the eight flop entries per queue that the bank read pipeline needs, about
-2,300 more flops than planned, each with its selection logic, and the registers that drive every macro
-input. The planned size is corrected to the placed figure, within the limit of 94,000. The clock tree and
-routing add 3,614 hold buffers and bring the routed block to 68,423 instances without fill and taps
-(Run 17). Ordering the scan chains by clock leaf after the tree took about 5,000 hold buffers off
-(Run 16: scan chains ordered by clock leaf).
+Flops. Release 1.0's synthesis at ``HEAD_DEPTH`` 2 kept 10,107 registers, 8 fewer than at depth 3 (Run 01:
+first synthesis and the head window depth), and release 2.0's keeps 10,114 (Run 32). The windows, staging
+buffers and bank input registers of the eight queues hold most of them, followed by the 41 counters, the ID
+tables and the scoreboard's summary and macro inputs.
+
+Instances. The plan counted 47,000 instances after placement, fill and taps aside. Release 1.0's placed
+block held about 63,600. The plan left out the eight flop entries per queue that the bank read pipeline
+needs, about 2,300 more flops than planned, each with its selection logic, and the registers that drive
+every macro input. The planned size is corrected to the placed figure, within the limit of 94,000. In
+release 1.0 the clock tree and routing added 3,614 hold buffers and brought the routed block to 68,423
+instances without fill and taps (Run 17). Ordering the scan chains by clock leaf after the tree took about
+5,000 hold buffers off (Run 16: scan chains ordered by clock leaf). Release 2.0's routed block holds 71,317
+instances without fill and taps, 4,430 of them hold buffers (Run 32). That is 760 more hold buffers than
+release 1.1, since the padding now moves off paths with little setup slack onto the short branches, which
+are more numerous (Run 28: the flow at 1.111 ns on release 1.1's RTL).
 
 Clock tree. The register files' clock gates join the tree after it is built, since the tree builder would
 otherwise balance them as ordinary sinks against the flops and take away the macros' lead. Each pin channel
@@ -921,25 +943,38 @@ keeps their 50 ps hold cheap. The clock step stops if any register file clock pi
 output of its own gate, or if a gate is not on the clk_core tree (Run 27: register file clock gates).
 Hung straight on the tree nets instead, the gates slowed the flops below those nets by about 20 ps at FF
 and took about 1,400 more hold buffers. Releases 1.0 and 1.1 had a BUFx12 of their own in place of each
-macro's gates (Run 03: register file clock pins on the tree). The routed tree of release 1.0 has the
-following figures (Run 17: make signoff and the release run on a clean checkout):
+macro's gates (Run 03: register file clock pins on the tree). The routed trees of releases 1.0 and 2.0 have
+the following figures. Release 1.0's come from Run 17 (make signoff and the release run on a clean
+checkout) and release 2.0's from Run 32 (first whole sign-off of release 2.0 at 1.111 ns).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - Figure
-     - Value
+     - Release 1.0, Run 17
+     - Release 2.0, Run 32
+   * - clk_core period
+     - 1.25 ns
+     - 1.111 ns
    * - clk_core mean latency at SS, at FF
      - 225 ps, 136 ps
+     - 234.1 ps, 139.4 ps
    * - clk_core skew at the port registers, at SS
      - 23 ps
+     - 23.0 ps
+   * - clk_core skew over all registers
+     - not recorded
+     - 53.9 ps
    * - largest clock slew at TT
      - 30 ps
+     - 30.5 ps
    * - setup slack at SS, hold slack at FF, functional mode
      - +66 ps, +13 ps
+     - +34.2 ps, +15.1 ps
    * - hold buffers
      - 3,614
+     - 4,430
 
 Estimates. The register files' Liberty is typical only, with about 50 ps of hold. Every figure that rests
 on it is an estimate: the macros' read and setup timing at SS and hold at FF, the hold buffers on their
@@ -1502,8 +1537,8 @@ Each script below was seen to fail once on a bad input kept in tests/cases.
    * - shapes above M7
      - no GDS shape on V7, M8, V8, M9 or V9. The routed GDS has none.
    * - SLVT share
-     - the SLVT share of the instances against its limit (see Scan and clock gating). The routed block
-       has 2.6%.
+     - the SLVT share of the instances against its limit (see Scan and clock gating), at every stage
+       of the flow. Release 2.0's routed block has 3.7% (Run 32).
 
 Figures at RTL freeze
 ---------------------
