@@ -26,8 +26,8 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 24_bench_two_periods,72679ad,signoff,0.066,0.000,0.0145,,0,9927,release 1.1's bench corrected for the CTRL crossing: whole bench passes at clk_core 1.25 and 1.111 ns; mutant 17 killed at both; SIGNOFF PASS 31 checks on Run 23's build
 25_endpoints_900,eb90cff,signoff timing,-0.073,-3.777,0.0145,,,,release 1.1 routed layout timed at clk_core 1.111 ns: 176 func SS setup endpoints fail (staging bookkeeping -73.0 credit update -58.0 arbitration loop -45.0 ingress held count -27.0 ps); hold and shift pass
 26_grade_start,835df91,route,0.038,0.000,0.009,0,0,,release 1.1 sources with the locked bench and limits at clk_core 1.111 ns: lock design bench coverage mutants pass (30 of 30 and 19 of 20); first routed layout with release 1.1 flow: sign-off slack clocks electrical pass (setup +38.5 ps hold +9.0 ps) SLVT 4.6% 68184 instances
-27_regfile_clock_gates,,route,0.0345,0.000,0.0126,,0,,two ICGx5 gates a register file enabled by the registered ren and wen with SE on scan_en behind one BUFx12f a pin channel; bench coverage mutants pass; routed 3248 hold buffers against 3604 ungated (router extraction); gated pins idle in the steady window
-28_grade_flow,,signoff timing,0.041,0.000,0.0152,43,0,,release 1.1 RTL at 1.111 ns (no register file gates): SLVT by cone 6.2% at placement; ID-table regions; hold padding by branch; margin ECO at SS TT FF; pins from the frozen order; sign-off slack clocks electrical pass
-29_power_windows_grid,,signoff power ir,,,,,0,,ungated layouts at 1.111 ns: steady window 140.8 mW 4.01% VDD 3.96% VSS; posted-drain 134.5 mW 3.96%; denser M6 and wider M5 over the macro rows 3.11% and 3.03%; grid change not taken once the register files were gated
-30_footprint,,signoff frozen,,,,,,,committed extract of release 1.1 pins pin order and outline from its rebuilt final DEF (md5 e1d7c4a6 as in Run 23); frozen check failed on layouts whose pins the pin placer moved (333 pins)
+27_regfile_clock_gates,c69f785,route,0.0345,0.000,0.0126,,0,,two ICGx5 gates a register file enabled by the registered ren and wen with SE on scan_en behind one BUFx12f a pin channel; bench coverage mutants pass; routed 3248 hold buffers against 3604 ungated (router extraction); gated pins idle in the steady window
+28_grade_flow,6f67de1,signoff timing,0.041,0.000,0.0152,43,0,,release 1.1 RTL at 1.111 ns (no register file gates): SLVT by cone 6.2% at placement; ID-table regions; hold padding by branch; margin ECO at SS TT FF; pins from the frozen order; sign-off slack clocks electrical pass
+29_power_windows_grid,ec4e753,signoff power ir,,,,,0,,ungated layouts at 1.111 ns: steady window 140.8 mW 4.01% VDD 3.96% VSS; posted-drain 134.5 mW 3.96%; denser M6 and wider M5 over the macro rows 3.11% and 3.03%; grid change not taken once the register files were gated
+30_footprint,ec4e753,signoff frozen,,,,,,,committed extract of release 1.1 pins pin order and outline from its rebuilt final DEF (md5 e1d7c4a6 as in Run 23); frozen check failed on layouts whose pins the pin placer moved (333 pins)
 32_grade_signoff,83343e3,signoff,0.034,0.000,0.0151,,0,10205,first whole sign-off of release 2.0 at 1.111 ns: 29 checks pass; rebuilt and record fail on release 1.1 views and figures; then views committed and record run SIGNOFF PASS 30 checks; drop 1.38% steady window; power 53.9 mW; frozen 0 changes
