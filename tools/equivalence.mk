@@ -17,6 +17,7 @@ equiv_comma = ,
 
 # Read the RTL with Yosys's SystemVerilog front end, which synthesis does not use
 # Arguments: RTL files, netlist written, commands before the flops are mapped, commands after them.
+# The checker takes no $demux cell, which a one-hot decode gives, so those become comparisons.
 # The clock gates and register files stay boxes of their Liberty. Each flop becomes one library flop named after its
 # RTL signal and bit, as synthesis names its flops, so that the checker pairs them by name. The library flop stores the
 # complement of its data, as the layout's scan flops do, so paired registers hold the same value.
@@ -26,6 +27,7 @@ equiv_read = yosys -q -l $(basename $(2)).log -p '\
 	hierarchy -check -top tlp_order; \
 	proc; \
 	flatten; \
+	demuxmap; \
 	$(3) \
 	opt_clean; \
 	simplemap t:$$dff; \
