@@ -38,6 +38,83 @@ time on ``check-views``: the models read the setup of the AHB address inputs up 
 sign-off (8 of 1,312 slacks), on the safe side, like their hold in release 1.1. The comparison now lists that
 deviation with a bound of 17 ps, and ``make check-views`` then passed.
 
+The RTL changes at placement
+----------------------------
+
+Before the RTL changes of the grade, the staging tables and the stepped counts, were taken, their effect was
+measured at placement at SS with estimated wires, ideal clocks, scan flops, clock gates, derates and
+uncertainty, on builds without the register file gates (``3_place.odb``, one laypnr session, the router's
+joint switching of equal inputs turned off as in Run 25). Placed timing lies within 5% of the period (55.6
+ps) in both, and the changes took the staging family's full adders off its worst path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at placement
+     - Release 1.1's RTL
+     - Grade's RTL
+   * - worst slack, failing endpoints
+     - +8.8 ps, 0
+     - +23.3 ps, 0
+   * - endpoints under +100 ps
+     - 148
+     - 128
+   * - staging bookkeeping, worst
+     - +11.7 ps
+     - +23.3 ps
+   * - arbitration loop, worst (RTL unchanged)
+     - +8.8 ps
+     - +46.4 ps
+   * - credit update, worst (RTL unchanged)
+     - +44.1 ps
+     - +60.0 ps
+   * - ingress held count, worst
+     - +60.7 ps
+     - +148.8 ps
+   * - synthesized cells, SLVT
+     - 58,462, 6.3%
+     - 59,716, 5.0%
+
+Logic that the changes did not touch moved by 30 to 100 ps between builds, so the figures of the unchanged
+families show the spread of the flow rather than an effect of the changes.
+
+Worst paths by class after routing
+----------------------------------
+
+``make worst-paths`` on the routed layout of this run with sign-off's SPEF (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst setup path at SS
+     - Cells
+     - Slack
+   * - register to register
+     - queue 5's ``stage_count[1]`` to ``stage_read[0]``
+     - 23 + 0 buf
+     - +33.6 ps
+   * - input to register
+     - ``ing_valid[1]`` to ``u_ingress.port_desc[93]``
+     - 1 + 4 buf
+     - +224.6 ps
+   * - register to output
+     - ``egr_lane1[14]``'s register to its port
+     - 1 + 1 buf
+     - +107.9 ps
+   * - into a register file
+     - queue 1's ``bank_wdata[59]`` to bank 0's ``wdata_in[59]``
+     - 1 + 6 buf
+     - +626.3 ps
+   * - out of a register file
+     - queue 4's bank 0 ``rdata_out[55]`` to ``window_entry[55]``
+     - 10 + 0 buf
+     - +299.6 ps
+
+The worst hold path at FF is an ID table's scan hop, +15.1 ps. The staging bookkeeping still holds the worst
+setup path, now with no full adder on it. The ingress input path, which spent 196 ps in hold buffers in
+release 1.0, keeps +224.6 ps with four buffers.
+
 Release 1.1 against release 2.0
 -------------------------------
 
