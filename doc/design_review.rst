@@ -331,7 +331,8 @@ The last rows are faults found while the grade was built.
      - high
      - The power window is the testbench's steady phase; the drop is also run on the posted-drain window;
        margin comes from M5 and M6, not M7.
-     - sign-off's ir check on the steady window and ``make ir-drain`` on the posted-drain window
+     - sign-off's ir check on the steady window (1.38%, Run 32) and ``make ir-drain`` on the posted-drain
+       window (1.90%, Run 33), with release 1.1's grid
    * - G3
      - The budget of 0.95 ns left out the 5% data derate and about 100 ps of wire, which leave 20 to 23 LVT
        stages. The arbitration loop and every path under +139 ps at 800 MHz fail.
