@@ -25,7 +25,7 @@ FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
 .PHONY: all ci check-design check-bench-1.25 check-reference check-early check-floorplan check-cases check-layout model \
-	proofs handshake-mutants bench-on-1.0-fails signoff release release-1.0 release-1.1 clean ir-drain footprint \
+	proofs handshake-mutants bench-on-1.0-fails signoff release release-1.0 release-1.1 release-2.0 clean ir-drain footprint \
 	footprint-check
 
 all: place
@@ -160,6 +160,7 @@ release:
 # Earlier releases, each rebuilt and judged by its own commit's make signoff and release run in a checkout under build/
 # No lock lies beside such a checkout, so sign-off's lock check has nothing to compare there.
 RELEASE_1_1 = eb90cff
+RELEASE_2_0 = 817b7aa
 
 # Arguments: release, commit, the make commands that its README gives, one make call each.
 define release_rebuild
@@ -180,6 +181,9 @@ release-1.0:
 
 release-1.1:
 	$(call release_rebuild,1.1,$(RELEASE_1_1),eco-final -j3+signoff release)
+
+release-2.0:
+	$(call release_rebuild,2.0,$(RELEASE_2_0),final -j3+signoff release)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/dft $(BUILD)/platform $(BUILD)/signoff*
