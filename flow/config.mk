@@ -61,7 +61,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Chains follow the first global placement
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_HOME)/flow/global_place_post.tcl
 
 # Threshold voltage by cone, once the placement is legal
 # Paths of the arbitration loop and then all others take SLVT up to 55 ps of setup slack under ideal clocks, about
