@@ -10,6 +10,7 @@ from layout_db import covered_tracks, is_fill, layer_tracks, load_design, read_f
 
 # Floorplan targets
 TARGET_UTILIZATION = 46.0
+SPARE_NAME = re.compile(r"spare_c\d+_")
 UTILIZATION_TOLERANCE = 2.0
 TARGET_ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
@@ -109,14 +110,24 @@ def check_outline(block, dbu, stage):
     core = block.getCoreArea()
     die = block.getDieArea()
     cell_area = 0
+    spare_area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if not is_fill(master):
+        if is_fill(master):
+            continue
+        if SPARE_NAME.match(inst.getName()):
+            spare_area += master_area(master)
+        else:
             cell_area += master_area(master)
     core_area = core.dx() * core.dy()
     utilization = 100.0 * cell_area / core_area
     text = (f"{utilization:.1f}% (cells, taps and macros over a core of {core_area / dbu / dbu:.0f} um2), "
             f"target {TARGET_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f} up to global placement")
+
+    # Count the spare cells apart, since they join after the outline is sized
+    if spare_area:
+        print(f"NOTE utilization: spare cells {spare_area / dbu / dbu:.1f} um2, "
+              f"{100.0 * (cell_area + spare_area) / core_area:.1f}% with them", flush=True)
 
     # Hold the starting figure only, since repair and the clock tree add cells later
     if stage == "detailed":
@@ -438,6 +449,12 @@ def check_feed_points(block, dbu, signoff_config):
         report(f"feed points {rail} macro rows", rows_hit == 2, f"feed rows through {rows_hit} of 2 macro rows")
 
 
+# Timing repair also puts the kit's clock inverters (CKINVDC) on data nets, such as a scan path that shares a flop's
+# output with its logic
+def is_inverter(master):
+    return master.startswith(("INV", "CKINV"))
+
+
 def trace_driver(iterm, through_gates, inverted=None):
     parity = 0
     for _ in range(64):
@@ -456,9 +473,9 @@ def trace_driver(iterm, through_gates, inverted=None):
         master = inst.getMaster().getName()
         if through_gates and master.startswith("ICG"):
             iterm = inst.findITerm("CLK")
-        elif re.match(r"(BUF|INV|HB[0-9])", master):
+        elif re.match(r"(BUF|INV|CKINV|HB[0-9])", master):
             iterm = inst.findITerm("A")
-            parity ^= master.startswith("INV")
+            parity ^= is_inverter(master)
         else:
             return "inst", inst.getName()
     return "none", None
@@ -477,10 +494,10 @@ def scan_successors(net, parity=0, seen=None):
         pin = iterm.getMTerm().getName()
         if master.startswith("SDFH") and pin == "SI":
             found.append(("flop", inst, parity))
-        elif re.match(r"(BUF|HB[0-9])", master) or master.startswith("INV"):
+        elif re.match(r"(BUF|HB[0-9])", master) or is_inverter(master):
             output = inst.findITerm("Y")
             if output is not None and output.getNet() is not None:
-                step = 1 if master.startswith("INV") else 0
+                step = 1 if is_inverter(master) else 0
                 for kind, item, item_parity in scan_successors(output.getNet(), parity ^ step):
                     if kind == "flop" or kind == "port":
                         found.append((kind, item, item_parity))
