@@ -56,7 +56,9 @@ equiv_run = status=0; \
 # Placed netlist against the RTL
 # Synthesis appends the kind of flop that it inferred to each register's name (such as $_DFFE_PP_), so the copy of
 # the netlist drops it. Scan is stitched in layout, so the check compares the functional mode: scan_en is held low,
-# and scan_out, which the RTL ties low and the chains drive, comes off both designs.
+# and scan_out, which the RTL ties low and the chains drive, comes off both designs. The spare flops, which the RTL
+# lacks, give way to a constant in the copy: they drive only the scan inputs of their chain neighbours, which scan_en
+# low deselects, and the checker refuses a register without a partner.
 EQUIV_PLACED_DIR = $(EQUIV_DIR)/placed
 EQUIV_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -71,6 +73,8 @@ equivalence: $(EQUIV_ODB) $(RTL_FILES) tools/eqcheck_placed.yaml.in
 	perl -0pi -e 's/,\s*scan_out\s*\)/)/; s/^\s*output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' \
 		$(EQUIV_PLACED_DIR)/in/placed.v
 	perl -pi -e 's/^(\s*\w+\s+\\\S+?)\$$_[A-Z]+_[NP01]+_(?=\s)/$$1/' $(EQUIV_PLACED_DIR)/in/placed.v
+	perl -0pi -e 's/^\s*SDFH\w+\s+spare_c\d+_flop_\d+\s*\(.*?\.QN\((\S+?)\).*?\);\n/ assign $$1 = 1\x27b0;\n/gms' \
+		$(EQUIV_PLACED_DIR)/in/placed.v
 	$(call equiv_job,tools/eqcheck_placed.yaml.in,$(EQUIV_PLACED_DIR)/job.yaml,$(EQUIV_CELL_LIBS))
 	$(call equiv_run,$(EQUIV_PLACED_DIR),0,Verdict: EQUIVALENT)
 
