@@ -77,6 +77,7 @@ check-layout: $(FINAL_DEF)
 		--signoff signoff/tlp_order.sources.toml
 	$(LAYOUT_SCRIPT) scripts/m7_strap_share.py --def $(FINAL_DEF) --config flow/config.mk
 	$(LAYOUT_SCRIPT) scripts/slvt_share.py --def $(FINAL_DEF) --config flow/config.mk
+	$(LAYOUT_SCRIPT) scripts/spare_cells.py --def $(FINAL_DEF) --config flow/config.mk --budget
 	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(FINAL_GDS) --layer-map $(PLATFORM_COPY)/KLayout/asap7.lyt
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(FLOW_RESULTS)/6_final.v

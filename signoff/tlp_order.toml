@@ -1,4 +1,4 @@
-# Release 2.0, the 900 MHz grade
+# Release 2.1, spare cells on the 900 MHz grade
 include = ["signoff/tlp_order.limits.toml", "signoff/tlp_order.sources.toml", "signoff/tlp_order.frozen.toml"]
 design = "design.json"
 patience = 3
@@ -107,6 +107,10 @@ built = "build/handoff/*.sdc"
 [[rebuilt]]
 committed = "handoff/tlp_order_pins.tsv"
 built = "build/handoff/tlp_order_pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/tlp_order_spares.tsv"
+built = "build/handoff/tlp_order_spares.tsv"
 
 [[rebuilt]]
 committed = "handoff/tlp_order.sha256"

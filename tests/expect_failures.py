@@ -7,9 +7,26 @@ import sys
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PYTHON_EXE = os.environ.get("PYTHON_EXE", "python3")
 LAYER_MAP = os.path.join(FLOW_HOME, "platforms/asap7/KLayout/asap7.lyt")
-CASES_LOG = "build/dft/cases"
+CASES_LOG = os.environ.get("CASES_LOG", "build/dft/cases")
 
-# Each case gives its command, the exit code of a check that ran and failed, and a line that names the fault
+# GDS pairs that the layer comparison reads, built from their descriptions
+GDS_PAIRS = ["gds_pair_good", "gds_cell_moved", "gds_m5_changed"]
+BUILDS = [(f"GDS pair {name}", [PYTHON_EXE, "tests/gds_pair.py", "--description", f"tests/cases/{name}.txt",
+                                 "--layer-map", LAYER_MAP, "--out", f"{CASES_LOG}/{name}"]) for name in GDS_PAIRS]
+
+
+def gds_diff(name):
+    return [PYTHON_EXE, "scripts/gds_layer_diff.py", f"{CASES_LOG}/{name}_before.gds", f"{CASES_LOG}/{name}_after.gds",
+            "--layer-map", LAYER_MAP]
+
+
+def spare_cells(name):
+    return ["openroad", "-python", "-exit", "scripts/spare_cells.py", "--def", f"tests/cases/spare_cells_{name}.def",
+            "--config", "flow/config.mk"]
+
+
+# Each case gives its command, the exit code of a check that ran and failed (0 for an input that must pass), and a
+# line that names the fault or the result
 CASES = [
     ("square outline", ["openroad", "-python", "-exit", "scripts/check_floorplan.py",
                         "--def", "tests/cases/floorplan_square.def", "--config", "flow/config.mk",
@@ -78,6 +95,26 @@ CASES = [
                           "RESET_NETLIST=tests/cases/reset_unknown.sv",
                           f"RESET_LOG={CASES_LOG}/reset_unknown.log"],
      2, "RESET FAIL"),
+    ("spare clusters that pass", spare_cells("good") + ["--list", f"{CASES_LOG}/spare_cells_good.tsv"],
+     0, "spare_cells: PASS"),
+    ("spare clusters taken out", spare_cells("sparse"),
+     1, "FAIL distance: a row point lies 21.924 um in x from the nearest cluster"),
+    ("spare cluster incomplete", spare_cells("faults"),
+     1, "FAIL incomplete cluster: c000 holds 15 of 16 cells, lacks xor2_0"),
+    ("spare with the west flavour in the east", spare_cells("faults"),
+     1, "FAIL wrong flavour: spare_c001_nand2_1 in the east half is NAND2x1_ASAP7_75t_L"),
+    ("spare xp cell", spare_cells("faults"),
+     1, "FAIL xp cell: spare_c000_inv_1 is INVxp67_ASAP7_75t_L"),
+    ("tie net out of its cluster", spare_cells("faults"),
+     1, "FAIL tie net leaves its cluster: spare_c001_lo reaches status_register"),
+    ("spare flop on a stray clock", spare_cells("faults"),
+     1, "FAIL clock from neither port: spare_c001_flop_1 CLK stops at clock_divider"),
+    ("GDS pair with M2 and M3 changes", gds_diff("gds_pair_good"),
+     0, "changed layers: M2 M3\n"),
+    ("GDS pair with a moved cell", gds_diff("gds_cell_moved"),
+     1, "moved: INVx2_ASAP7_75t_L at (2.160, 1.080) R0 now INVx2_ASAP7_75t_L at (2.214, 1.080) R0"),
+    ("GDS pair with an M5 change", gds_diff("gds_m5_changed"),
+     1, "FAIL, shapes changed outside the allowed layers: M5"),
 ]
 
 
@@ -85,6 +122,20 @@ def main():
     os.makedirs(CASES_LOG, exist_ok=True)
     passed = 0
     failed = 0
+
+    # Build the inputs that are written at run time
+    for name, command in BUILDS:
+        print(f"build {name}: {' '.join(command)}", flush=True)
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            print(f"build {name}: could not run ({error})", flush=True)
+            failed += 1
+            continue
+        if result.returncode != 0:
+            print(f"build {name}: failed (exit {result.returncode})\n{result.stdout}{result.stderr}", flush=True)
+            failed += 1
+
     for name, command, exit_code, expected in CASES:
         print(f"case {name}: {' '.join(command)}", flush=True)
         try:
@@ -97,11 +148,12 @@ def main():
         with open(os.path.join(CASES_LOG, name.replace(" ", "_") + ".out"), "w") as handle:
             handle.write(output)
         if result.returncode == exit_code and expected in output:
-            print(f"case {name}: fails as expected (exit {result.returncode}, saw '{expected}')", flush=True)
+            outcome = "passes" if exit_code == 0 else "fails"
+            print(f"case {name}: {outcome} as expected (exit {result.returncode}, saw '{expected.strip()}')", flush=True)
             passed += 1
             continue
         tail = "\n".join(output.strip().splitlines()[-8:])
-        print(f"case {name}: did not fail as expected (exit {result.returncode}, wanted exit {exit_code} and '{expected}')\n{tail}",
+        print(f"case {name}: did not end as expected (exit {result.returncode}, wanted exit {exit_code} and '{expected.strip()}')\n{tail}",
               flush=True)
         failed += 1
     print(f"{passed} passed, {failed} failed", flush=True)
