@@ -36,7 +36,10 @@ VIEW_SPEF = $(HANDOFF)/tlp_order.spef
 VIEW_DB = $(VIEWS_WORK)/tlp_order.odb
 
 # The text views that are committed, and the build products whose checksums are
-COMMITTED_VIEWS = tlp_order.lef 'tlp_order_*.lib' 'tlp_order_*.sdc' tlp_order_pins.tsv tlp_order.sha256
+COMMITTED_VIEWS = tlp_order.lef 'tlp_order_*.lib' 'tlp_order_*.sdc' tlp_order_pins.tsv tlp_order_spares.tsv tlp_order.sha256
+
+# The spare cells, listed from the final DEF that sign-off reads
+SPARE_DEF ?= $(BUILD)/flow/tlp_order_final.def
 RECORDED_VIEWS = tlp_order.gds tlp_order.spef tlp_order.v
 
 # One session: the corner, the step, its environment, a suffix for its log and the tool
@@ -86,7 +89,7 @@ endef
 
 # Clear the hand-off folder first, keeping only the pin order that placement writes there, so that no view
 # of an earlier layout is handed over.
-views: $(VIEW_ODB) $(FLOW_RESULTS)/6_final.gds $(PIN_ORDER)
+views: $(VIEW_ODB) $(FLOW_RESULTS)/6_final.gds $(PIN_ORDER) $(SPARE_DEF)
 	rm -rf $(VIEWS_WORK)
 	mkdir -p $(HANDOFF) $(VIEWS_WORK)
 	find $(HANDOFF) -maxdepth 1 -type f ! -name tlp_order_pins.tsv -delete
@@ -102,6 +105,9 @@ views: $(VIEW_ODB) $(FLOW_RESULTS)/6_final.gds $(PIN_ORDER)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_corner,$(corner)))
 	test $(abspath $(PIN_ORDER)) = $(abspath $(HANDOFF)/tlp_order_pins.tsv) || cp $(PIN_ORDER) $(HANDOFF)/tlp_order_pins.tsv
 	cp scripts/make_stack.py $(HANDOFF)/make_stack.py
+	openroad -python -exit scripts/spare_cells.py --def $(SPARE_DEF) --config flow/config.mk \
+		--list $(HANDOFF)/tlp_order_spares.tsv > $(VIEWS_WORK)/spares.log 2>&1; \
+		status=$$?; grep "^spare_cells:\|ERROR" $(VIEWS_WORK)/spares.log; exit $$status
 	$(PYTHON) scripts/compare_views.py pins --lef $(HANDOFF)/tlp_order.lef --pin-order $(HANDOFF)/tlp_order_pins.tsv
 	$(PYTHON) scripts/handoff_files.py record --layout $(VIEW_ODB) --out $(HANDOFF)/tlp_order.sha256 \
 		$(foreach name,$(RECORDED_VIEWS),--file $(name) $(HANDOFF)/$(name))
