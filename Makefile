@@ -14,6 +14,7 @@ RELEASE_1_0_RTL_STAMP = $(RELEASE_1_0_RTL)/stamp
 include tools/tools.mk
 include tools/views.mk
 include tools/dft.mk
+include tools/eco_qualification.mk
 include tools/eco.mk
 include tools/eco_timing.mk
 include tools/equivalence.mk
