@@ -383,6 +383,86 @@ The last rows are faults found while the grade was built.
        endpoint.
      - Run 25
 
+Release 2.1, spare cells and metal-only ECOs
+--------------------------------------------
+
+The plan of release 2.1 was reviewed in one pass that read the requirements, the whole plan, release 2.0's run
+records, flow scripts, sign-off configuration and floorplan check, and the kit's cell LEF and Liberty, and
+looked for faults in ordinary operation, at limits and mode changes, and against the budgets. The delays in S2
+are Liberty table lookups with estimated wire, not timing runs. The last rows are faults found while the
+release was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Spare flops stitched into the chains with SE on a tie cell. Tied low, each spare loads its tied D
+       during shift and every clk_core chain shifts a constant; tied high, a spare that a fix takes keeps
+       loading SI in functional mode. About 230 SE pins would not trace to scan_en.
+     - high
+     - Only D is tied. SE joins the scan_en tree, and the spares are stitched before the chains are
+       balanced.
+     - the floorplan and scan settings check and the scan shift simulation on the placed and routed
+       netlists (Runs 35 and 37)
+   * - S2
+     - xp spares are too weak for a fix on the east half's paths, which keep 35 to 55 ps at SS: an LVT
+       NAND2xp5 7 um away costs about 38 ps a replaced gate, a NOR2xp33 about 72 ps, and a metal-only fix
+       cannot resize. A sticky status bit alone as the qualification would pass on slack-rich paths.
+     - high
+     - Logic spares x1 or stronger, SLVT in the east half; the qualification adds a change on the
+       arbitration loop (Q1).
+     - Q1's setup at SS judged by sign-off (Run 36)
+   * - S3
+     - The router's incremental mode reroutes whole nets up to M7 and moves neighbours and clock trunks,
+       so V4 to M7 change and a moved clock wire shifts latency elsewhere. Tying a replaced gate's inputs
+       off reroutes its input nets too.
+     - high
+     - The changed connections are routed in a separate session from the DEF with every other wire fixed
+       as special wiring and M2 to M4 allowed, then spliced in; a replaced gate's inputs stay on their
+       nets unless those lie on M4 and below.
+     - the qualification's frozen check with V4 to M7 held, its rerouted count against the stage's, and
+       the GDS comparison (Run 36)
+   * - S4
+     - Every spare flop on clk_core: a fix that adds an hclk register in the AHB slave or the core
+       registers' bus side would fail equivalence, or move a clock pin to an hclk leaf and put an hclk flop
+       in a clk_core chain.
+     - medium
+     - The clusters over the AHB slave and the core registers' bus side have hclk spare flops in the hclk
+       chain, and the stage takes a spare flop of the changed register's clock.
+     - the spare-cell list with each flop's clock, the chain items of the floorplan check (Run 35), Q2's
+       register on its RTL clock (Run 36)
+   * - S5
+     - The grid gives about 115 clusters, 1,850 cells and 230 flops, not 70 to 90 clusters; the
+       utilization basis was misstated.
+     - low
+     - Budgets restated from the grid, utilization on sign-off's basis.
+     - the spare report's figures and the README's table against release 2.0 (Runs 35 and 37)
+   * - 2.1, hook frame
+     - The spare script and the chain stitching ran in one frame of the flow's hook, and the stitching
+       stopped on a variable name that the spare script had set.
+     - low
+     - Each script of the hook runs in a frame of its own.
+     - Run 35
+   * - 2.1, proof of the placed netlist
+     - The equivalence checker refuses the spare flops, which have no partner in the RTL, and stops
+       without an answer.
+     - medium
+     - The netlist's copy for the proof puts a constant in place of each spare flop, whose output reaches
+       only its neighbour's scan input, deselected with scan_en low.
+     - ``make equivalence`` in CI, Run 35
+   * - 2.1, clock inverter on a chain
+     - Timing repair put a CKINVDCx20 on a flop output that feeds its chain successor, and the floorplan
+       check's chain trace, which passed only BUF and INV cells, reported chain 1 cut after 265 flops.
+     - low
+     - The trace passes the kit's clock inverters too.
+     - Run 35
+
 Proposals not taken
 -------------------
 

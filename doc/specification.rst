@@ -8,7 +8,8 @@ central switch core on the east edge. A header that the PCIe ordering rules do n
 is held until it may go. The block is one flat level on ASAP7 with a seven-layer stack (M1 to M7), runs
 clk_core at 900 MHz (1.111 ns) at SS (0.63 V, 100 C) and holds 18 register-file macros. Releases 1.0 and 1.1
 ran clk_core at 800 MHz (1.25 ns); release 2.0 is the 900 MHz speed grade of release 1.1, with the same
-ports, pins, outline and cycle behaviour.
+ports, pins, outline and cycle behaviour, and release 2.1 is release 2.0 with spare cells and a metal-only ECO
+stage.
 
 This document describes the design and derives its sizes and margins. What you see at every port and
 register, with the outcome wherever two requests meet, is in tlp_order Interface. How to place the block
@@ -683,6 +684,56 @@ the RTL and on the synthesized netlist, and the equivalence check proves the pla
 RTL with the macros compared at their pins (Run 27: register file clock gates).
 
 Flops and clock buffers are LVT, and SLVT is kept to at most 32% of the instances.
+
+Spare cells
+-----------
+
+Release 2.1 holds spare cells, so that a fix found after tape-out can keep every cell in place and change only
+the masks V1 to M4. The spares are laid in clusters of 16 cells: two NAND2x1, two NOR2x1, one AOI21x1,
+OAI21x1, AOI22x1 and XOR2x1, two INVx2 and two BUFx4f, one TIELOx1 and one TIEHIx1, and two SDFHx1, the
+design's own scan flop. A cluster takes 2.07 um2. The logic spares are x1 or stronger, since a fix cannot
+resize a spare afterwards, and never the xp cells that the flow bars.
+
+The clusters stand on a grid of 5 by 7 points in the west half of the core (about 21 by 19 um) and 8 by 10 in
+the east half (about 13 by 13 um), 115 in all. The east half holds the arbiter, the scoreboard summary, the
+pools and the egress registers, where a late fix is likeliest and paths keep the least slack, so its grid is
+denser and its logic spares are SLVT. A spare SLVT gate 7 um from the logic that it joins costs about 22 ps,
+an LVT one about 38 ps. The west half's logic spares are LVT. A grid point that falls in a register file,
+its halo or an ID table fence moves to the nearest free rows. No row of the core is then more than about 15
+um in x and in y from a cluster.
+
+Inputs are held by the cluster's own tie cells: the inputs of the NAND, AOI, XOR, INV and BUF spares and the
+flops' D on the TIELO, those of the NOR and OAI spares on the TIEHI. A tie net never leaves its cluster, so a
+fix that takes a spare rewires only inside that cluster. The logic spares and tie cells are dont_touch, so
+that repair, hold padding and the threshold step neither remove, resize nor swap them, and their outputs
+have no net.
+
+The spare flops are sinks of the clock tree (a dont_touch flop would stop the tree builder). Their SE is on
+the scan_en tree and only their D is tied, so that they shift in their chain, and a flop that a fix takes is
+tested by scan like any other. They are stitched with the design's flops before the chains are balanced.
+The six clusters over the AHB slave and the bus side of the core registers have hclk flops in chain 7, since
+the one fix that the block has had after a release added hclk registers there; every other spare flop is
+on clk_core. The spares are laid in after global placement and legalized with the design, and they count
+in the instance count, the SLVT share and the clock sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clusters, west and east
+     - 115, 35 and 80
+   * - spare cells
+     - 1,840, of which 960 SLVT
+   * - spare flops, clk_core and hclk
+     - 230, 218 and 12
+   * - cell area
+     - 238.1 um2, 0.8% of the core
+   * - largest distance from a row to a cluster
+     - 11.4 um in x, 11.2 um in y (limit 15 um)
+
+The hand-off holds the spare-cell list (``handoff/tlp_order_spares.tsv``), written from the final DEF by
+``scripts/spare_cells.py``, which also checks the clusters and the distances.
 
 Floorplan
 ---------
