@@ -190,9 +190,13 @@ release-2.0:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/dft $(BUILD)/platform $(BUILD)/signoff*
 
-# Pictures for the README: the routed block by kind of cell, and the placed block by unit
+# Pictures for the README and the integration notes: the routed block by kind of cell, its spare cells, and the
+# placed block by unit
 runs/layout.png: $(FINAL_DEF) scripts/layout_picture.py
 	$(LAYOUT_SCRIPT) scripts/layout_picture.py --def $(FINAL_DEF) --config flow/config.mk --out $@ --color-by kind --width 640
+
+runs/spare_map.png: $(FINAL_DEF) scripts/layout_picture.py
+	$(LAYOUT_SCRIPT) scripts/layout_picture.py --def $(FINAL_DEF) --config flow/config.mk --out $@ --color-by spare --width 1200
 
 runs/layout_units.png: $(PLACED_DEF) scripts/layout_picture.py
 	$(LAYOUT_SCRIPT) scripts/layout_picture.py --def $(PLACED_DEF) --config flow/config.mk --out $@ --color-by unit --width 1200

@@ -21,6 +21,7 @@ UNLABELLED_LIMIT = 0.20
 NET_PIN_LIMIT = 32
 PROPAGATION_WAVES = 60
 HOLD_BUFFER_NAME = re.compile(r"hold\d+$")
+SPARE_NAME = re.compile(r"spare_c\d+_([a-z0-9]+)_\d+$")
 
 # Units by instance path, first match wins
 UNITS = [
@@ -61,6 +62,16 @@ KINDS = [
     ("register", "registers", (20, 60, 160)),
     ("clock", "clock tree and gates", (240, 140, 0)),
     ("hold", "hold buffers", (0, 160, 60)),
+    ("spare", "spare cells", (230, 0, 230)),
+]
+
+# Spare map: logic spares by flavour, spare flops by clock
+SPARE_KINDS = [
+    ("spare_slvt", "SLVT logic spares", (230, 0, 230)),
+    ("spare_lvt", "LVT logic spares", (150, 60, 200)),
+    ("spare_core", "clk_core spare flops", (20, 60, 160)),
+    ("spare_host", "hclk spare flops", (0, 160, 60)),
+    ("spare_tie", "tie cells", (240, 140, 0)),
 ]
 
 # Drawing colours
@@ -113,10 +124,13 @@ GLYPH_HEIGHT = 8
 
 
 class Cell:
-    __slots__ = ("name", "box", "area", "kind", "inputs", "outputs", "clock_inputs", "label", "colour")
+    __slots__ = ("name", "master", "box", "area", "kind", "inputs", "outputs", "clock_inputs", "label", "colour",
+                 "clock_root")
 
-    def __init__(self, name, box, area):
+    def __init__(self, name, master, box, area):
         self.name = name
+        self.master = master
+        self.clock_root = None
         self.box = box
         self.area = area
         self.kind = "logic"
@@ -124,6 +138,24 @@ class Cell:
         self.outputs = []
         self.clock_inputs = []
         self.label = -1
+
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port
+def clock_root(iterm):
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        for port in net.getBTerms():
+            return port.getName()
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        iterm = inst.findITerm("CLK") if inst.getMaster().getName().startswith("ICG") else inst.findITerm("A")
+        if iterm is None:
+            return None
+    return None
 
 
 def collect(block):
@@ -140,7 +172,9 @@ def collect(block):
         if is_tap(master):
             taps.append(outline)
             continue
-        cell = Cell(inst.getName().replace("\\", ""), outline, master.getWidth() * master.getHeight())
+        cell = Cell(inst.getName().replace("\\", ""), master.getName(), outline, master.getWidth() * master.getHeight())
+        if SPARE_NAME.match(cell.name) and inst.findITerm("CLK") is not None:
+            cell.clock_root = clock_root(inst.findITerm("CLK"))
         if master.isBlock():
             cell.kind = "macro"
             macros.append(cell)
@@ -215,9 +249,12 @@ def classify(cells, drivers, loads, clock_nets):
             cell.kind = "clock"
         elif cell.clock_inputs:
             cell.kind = "register"
-        # Hold buffers are known by the repair step's instance names alone
+        # Hold buffers and spares are known by their instance names alone
         elif HOLD_BUFFER_NAME.match(cell.name):
             cell.kind = "hold"
+        # A spare flop is a register too, and shows as a spare in the picture by kind
+        if SPARE_NAME.match(cell.name.replace("\\", "")):
+            cell.kind = "spare"
 
 
 def seed(cells, patterns):
@@ -652,8 +689,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--out", required=True, help="PNG to write")
-    parser.add_argument("--color-by", dest="color_by", choices=["kind", "unit", "change"], default="kind",
-                        help="colour cells by kind, by the unit that they serve, or by whether an ECO added them")
+    parser.add_argument("--color-by", dest="color_by", choices=["kind", "unit", "change", "spare"],
+                        default="kind", help="colour cells by kind, by the unit that they serve, by whether an ECO "
+                        "added them, or only the spare cells, by flavour and clock")
     parser.add_argument("--changes", nargs="+", help="an ECO's change lists, whose added cells --color-by change marks")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("make_args", nargs="*", help="VAR=VALUE settings that the flow gets on make's command line")
@@ -726,6 +764,32 @@ def main():
         print(f"change: {marked} added cells marked", flush=True)
         legend = [(f"added by the ECO {marked}", CHANGED), (f"unchanged {len(standard) - marked}", UNCHANGED)]
         title = f"{block.getName()} cells that the ECO added"
+    elif args.color_by == "spare":
+        spare_colours = {kind: colour for kind, name, colour in SPARE_KINDS}
+        spare_counts = collections.Counter()
+        for cell in cells:
+            match = SPARE_NAME.match(cell.name.replace("\\", ""))
+            if cell.kind == "macro":
+                cell.colour = MACRO
+                continue
+            if not match:
+                cell.colour = UNCHANGED
+                continue
+            if match.group(1) == "flop":
+                kind = "spare_host" if cell.clock_root == "hclk" else "spare_core"
+            elif match.group(1) in ("tielo", "tiehi"):
+                kind = "spare_tie"
+            else:
+                kind = "spare_slvt" if cell.master.endswith("_SL") else "spare_lvt"
+            cell.kind = kind
+            cell.colour = spare_colours[kind]
+            spare_counts[kind] += 1
+        if not spare_counts:
+            stop(f"{args.def_file} holds no spare cells")
+        print("spares: " + ", ".join(f"{spare_counts[kind]} {name}" for kind, name, colour in SPARE_KINDS), flush=True)
+        legend = [(f"{name} {spare_counts[kind]}", colour) for kind, name, colour in SPARE_KINDS]
+        legend.append((f"other cells {len(standard) - sum(spare_counts.values())}", UNCHANGED))
+        title = f"{block.getName()} spare cells"
     else:
         colours = {kind: colour for kind, name, colour in KINDS}
         for cell in cells:
@@ -745,7 +809,8 @@ def main():
         sys.exit(1)
 
     # Draw and write the picture
-    on_top = {"clock", "hold"} if args.color_by == "kind" else {"changed"} if args.color_by == "change" else set()
+    on_top = {"clock", "hold", "spare"} if args.color_by == "kind" else {"changed"} if args.color_by == "change" \
+        else {kind for kind, name, colour in SPARE_KINDS} if args.color_by == "spare" else set()
     canvas = draw(args, block, cells, macros, taps, legend, title, on_top)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     canvas.write_png(args.out)
