@@ -192,6 +192,26 @@ clock port. They clock each register file 14 to 30 ps ahead of the flops that dr
 27, from the router's extraction), which keeps the register files' hold cheap. The register files' timing
 rests on their typical-only models and is an estimate.
 
+Spare cells
+-----------
+
+Release 2.1 holds 115 clusters of spare cells, so that a fix found after tape-out can be made on the masks V1
+to M4 with every cell in place (tlp_order Specification, section Spare cells). Each cluster holds two NAND2,
+two NOR2, one AOI21, OAI21, AOI22 and XOR2, two INVx2 and two BUFx4f, a TIELO and a TIEHI, and two scan flops.
+The map below shows them on Run 35's layout: SLVT logic spares in the east half, LVT in the west, clk_core
+spare flops everywhere but over the AHB slave, where six clusters have hclk flops.
+
+.. image:: ../runs/spare_map.png
+   :width: 720
+   :alt: Spare cells of the routed block: 80 clusters with SLVT logic spares east of the centre line, 35 with
+         LVT logic spares west of it, hclk spare flops in the north-east corner
+
+``handoff/tlp_order_spares.tsv`` lists every spare (instance, cell, clock of a spare flop, cluster, lower-left
+corner in um). It is written from the final DEF and compared by sign-off with the one that a rebuild writes.
+The spares change nothing at the ports, and the spare flops are ordinary sinks of the clock trees and members
+of the scan chains: chains 0 to 6 hold 1,467 or 1,468 flops, chain 7 holds 74. A spare flop's D is tied low,
+so in functional mode it holds 0, and in shift mode it shifts like every other flop.
+
 Hand-off views
 --------------
 
@@ -224,6 +244,8 @@ that sign-off reads.
      - the script that derives the seven-layer set-up from the installed ASAP7 kit
    * - ``tlp_order_pins.tsv``
      - the pins of each edge in order, with their layer and place, unchanged from release 1.1
+   * - ``tlp_order_spares.tsv``
+     - the spare cells, with their cluster, place and the clock of each spare flop
    * - ``tlp_order.sha256``
      - the database that the views come from, and the SHA-256 checksums of the GDS, SPEF and netlist
 
