@@ -8,16 +8,16 @@ tlp_order,bench_posted_drain_grants_per_cycle,2
 tlp_order,bench_posted_drain_start_ns,7001.7
 tlp_order,bench_workload_end_ns,6720.9
 tlp_order,bench_workload_start_ns,3384.9
-tlp_order,cell_area_um2,10205.1
+tlp_order,cell_area_um2,10381.3
 tlp_order,core_area_um2,28428.3
 tlp_order,die_area_um2,29357.2
 tlp_order,excepted_endpoints,208
 tlp_order,exceptions,16
-tlp_order,hold_slack_ns,0.015097
+tlp_order,hold_slack_ns,0.015084
 tlp_order,max_delays_ns,1.111
 tlp_order,period_ns,1.111
-tlp_order,power_mw,53.9494
-tlp_order,setup_slack_ns,0.034157
+tlp_order,power_mw,54.479
+tlp_order,setup_slack_ns,0.031804
 tlp_order,synth_cells,59898
-tlp_order,timed_endpoints,44074
-tlp_order,wire_length_um,591659
+tlp_order,timed_endpoints,44534
+tlp_order,wire_length_um,594108
