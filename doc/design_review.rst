@@ -409,7 +409,7 @@ release was built.
      - Only D is tied. SE joins the scan_en tree, and the spares are stitched before the chains are
        balanced.
      - the floorplan and scan settings check and the scan shift simulation on the placed and routed
-       netlists (Runs 35 and 37)
+       netlists (Runs 35 and 38)
    * - S2
      - xp spares are too weak for a fix on the east half's paths, which keep 35 to 55 ps at SS: an LVT
        NAND2xp5 7 um away costs about 38 ps a replaced gate, a NOR2xp33 about 72 ps, and a metal-only fix
@@ -417,7 +417,7 @@ release was built.
      - high
      - Logic spares x1 or stronger, SLVT in the east half; the qualification adds a change on the
        arbitration loop (Q1).
-     - Q1's setup at SS judged by sign-off (Run 36)
+     - Q1's setup at SS judged by sign-off (Run 37)
    * - S3
      - The router's incremental mode reroutes whole nets up to M7 and moves neighbours and clock trunks,
        so V4 to M7 change and a moved clock wire shifts latency elsewhere. Tying a replaced gate's inputs
@@ -427,7 +427,7 @@ release was built.
        as special wiring and M2 to M4 allowed, then spliced in; a replaced gate's inputs stay on their
        nets unless those lie on M4 and below.
      - the qualification's frozen check with V4 to M7 held, its rerouted count against the stage's, and
-       the GDS comparison (Run 36)
+       the GDS comparison (Run 37)
    * - S4
      - Every spare flop on clk_core: a fix that adds an hclk register in the AHB slave or the core
        registers' bus side would fail equivalence, or move a clock pin to an hclk leaf and put an hclk flop
@@ -436,13 +436,13 @@ release was built.
      - The clusters over the AHB slave and the core registers' bus side have hclk spare flops in the hclk
        chain, and the stage takes a spare flop of the changed register's clock.
      - the spare-cell list with each flop's clock, the chain items of the floorplan check (Run 35), Q2's
-       register on its RTL clock (Run 36)
+       register on its RTL clock (Run 37)
    * - S5
      - The grid gives about 115 clusters, 1,850 cells and 230 flops, not 70 to 90 clusters; the
        utilization basis was misstated.
      - low
      - Budgets restated from the grid, utilization on sign-off's basis.
-     - the spare report's figures and the README's table against release 2.0 (Runs 35 and 37)
+     - the spare report's figures and the README's table against release 2.0 (Runs 35 and 38)
    * - 2.1, hook frame
      - The spare script and the chain stitching ran in one frame of the flow's hook, and the stitching
        stopped on a variable name that the spare script had set.
