@@ -6,13 +6,15 @@ facing the central switch core on the east. These notes give what you need to pl
 ports, their handshakes and the register map are in tlp_order Interface. The block's outline and figures are in tlp_order
 Specification, section Floorplan.
 
-Release 2.0 is the 900 MHz grade of release 1.1 and takes its place at the chip top. clk_core runs at 1.111 ns
-at SS, 0.63 V and 100 C, and hclk and the shift mode keep their periods. The ports, pin places, pin order,
-outline and M7 reservation are those of release 1.1, and sign-off's frozen check found no change in any of
-them (Run 32). The views keep their names, and the pins of the LEF abstract are equal to release 1.1's. What
-you renew is the content of the models and constraints, the clock arrival that you balance to, and the
-supply figures. The timing, clock and supply figures below come from the routed layout of Run 32 unless
-they name another run.
+Release 2.1 is release 2.0 with spare cells laid into the block, so that a fix found after tape-out can be
+made on metal masks alone. It has release 2.0's function and grade (clk_core at 1.111 ns at SS, 0.63 V and
+100 C, hclk and the shift mode at their periods) and takes its place at the chip top. The ports, pin places,
+pin order, outline and M7 reservation are those of release 2.0, which kept release 1.1's, and sign-off's
+frozen check against release 1.1's layout found no change in any of them (Run 36). The views keep their
+names, and the pins of the LEF abstract and the pin order are equal to release 2.0's. A spare-cell list
+joins the views. What you renew is the content of the models and constraints, the clock arrival that you
+balance to, and the supply figures. The timing, clock and supply figures below come from release 2.1's
+routed layout, built in Run 35 and judged by the whole sign-off of Run 36, unless they name another run.
 
 Pin edges
 ---------
@@ -82,7 +84,7 @@ out of reset, so your software polls STATUS after each core reset until a read a
 follows your AHB system and is independent of ``rst_core_n``. It must stay low for 2 hclk cycles, at any
 hclk period from 2.1 to 16 clk_core periods, and your reset controller needs to know nothing of
 clk_core. Release 1.0 asked for the longer of 2 hclk and 12 clk_core cycles, and a system built for it
-also meets releases 1.1 and 2.0. In scan shift, hold both resets high.
+also meets releases 1.1, 2.0 and 2.1. In scan shift, hold both resets high.
 
 Routing over the block
 ----------------------
@@ -104,29 +106,50 @@ lists them. Connect your supply to every feed point.
 
 Each read and write port of the register files is clocked only in a cycle in which it reads or writes
 (see Register file clocks below), so the block's power follows the traffic. Sign-off takes its power in the
-steady full-rate phase of the testbench's workload run (3,384.9 to 6,720.9 ns), in which the queues keep their
-entries in flops and no register file port is clocked (Run 27). There the block draws 53.9 mW at TT, which is
-about 77 mA per rail at 0.7 V. The register files take 36.7 mW of it, since sign-off adds their specified
-power (2.0 mW for each 64x64 and 1.2 mW for each 32x46) to their models' own. From ideal feed points the
-block's own static drop in that window is 9.69 mV (1.38%) on VDD and 9.58 mV (1.37%) on VSS.
+steady full-rate phase of the testbench's workload run (3,384.9 to 6,720.9 ns), in which the queues keep
+their entries in flops and no register file port is clocked. In the posted-drain window of the same run
+(7,001.7 to 7,056.2 ns) queue 0 reads both its banks in 92% of the cycles, so those banks draw more there.
+Both windows' activity follows from the RTL and the testbench, which release 2.1 keeps, and was measured in
+Run 27. ``make ir-drain``, which the clean checkout's ``make signoff`` runs after the whole sign-off run,
+takes the drop in that window. Sign-off adds the register files' specified power (2.0 mW for each 64x64 and
+1.2 mW for each 32x46) to their models' own. The block's power at TT and its own static drop from ideal
+feed points are (Run 36):
 
-In the posted-drain window of the same run (7,001.7 to 7,056.2 ns) queue 0 reads both its banks in 92% of
-the cycles (Run 27), so those banks draw more there than in the steady window. The drop in that window is
-produced by ``make ir-drain``, which the clean checkout's ``make signoff`` runs after the whole sign-off
-run. See the README for its figure.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 20 20
 
-The drops of the levels add. With a chip budget of 3% per rail, as the block's own limit, the steady window
-leaves your grid from the bumps to the feed points 1.62% (11.3 mV). Take the larger of the block's two
-drops, the posted-drain one from the README, and give your grid what remains of your budget. These power
-and drop figures rest on the register files' typical-only models and are estimates.
+   * - Window
+     - Power
+     - Register files
+     - Drop on VDD
+     - Drop on VSS
+   * - steady full rate (sign-off)
+     - 54.5 mW
+     - 36.7 mW
+     - 9.97 mV (1.42%)
+     - 10.2 mV (1.46%)
+   * - posted drain
+     - 51.3 mW
+     - 41.3 mW
+     - 13.3 mV (1.91%)
+     - 12.1 mV (1.73%)
+
+In the steady window the block draws about 78 mA per rail at 0.7 V. In the posted-drain window the drop
+of both rails is worst at queue 0's bank 0.
+
+The drops of the levels add. With a chip budget of 3% per rail, as the block's own limit, the posted-drain
+window leaves your grid from the bumps to the feed points 1.09% (7.7 mV) on VDD and 1.27% (8.9 mV) on VSS.
+A larger chip budget leaves your grid its difference to these drops. The power and drop figures rest on the
+register files' typical-only models and are estimates.
 
 Clocks and hold at the boundary
 -------------------------------
 
 The port budgets count from the mean clock arrival at the block's flops, and the hand-off constraints
 below give, for each corner, the arrival at the reference register that sign-off takes for it. Balance
-your clock to each neighbour so that it arrives at that mean time. Sign-off measured the block's tree as
-follows, counting the BUFx4_ASAP7_75t_L that drives each clock port:
+your clock to each neighbour so that it arrives at that mean time. Sign-off measured the block's tree in the
+functional mode as follows (Run 36), counting the BUFx4_ASAP7_75t_L that drives each clock port:
 
 .. list-table::
    :header-rows: 1
@@ -137,25 +160,30 @@ follows, counting the BUFx4_ASAP7_75t_L that drives each clock port:
      - TT (ps)
      - FF (ps)
    * - clk_core, mean arrival at the flops
-     - 234.1
-     - 173.3
-     - 139.4
+     - 222.2
+     - 166.0
+     - 134.7
    * - hclk, mean arrival at the flops
-     - 57.7
-     - 43.5
-     - 35.5
+     - 59.9
+     - 45.1
+     - 36.7
    * - clk_core, farthest port register from the mean
-     - 23.0
-     - 17.2
-     - 14.3
+     - 18.5
+     - 13.2
+     - 10.0
 
-The clk_core arrival at SS is 9.0 ps later than release 1.1's 225.1 ps (Run 25), so a chip clock balanced
-for release 1.1 must be balanced again. The port registers of hclk lie within 1.1 ps of their mean at
-every corner. Over all of the block's registers sign-off reports a clk_core skew of 53.9 ps, and the
-largest clock slew at TT is 30.5 ps against the limit of 60 ps.
+The clk_core arrival at SS is 11.9 ps earlier than release 2.0's 234.1 ps and the hclk arrival 2.2 ps later
+than its 57.7 ps (Run 34), so a chip clock balanced for release 2.0 must be balanced again. The port
+registers of hclk lie within 0.8 ps of their mean at every corner. Over all of the block's registers
+sign-off reports a clk_core skew of 49.7 ps, and the largest clock slew at TT is 27.5 ps against the limit
+of 60 ps. In the shift mode the chain ends count as port registers too, and three of them are spare flops
+(see Spare cells): ``scan_in[0]`` and ``scan_in[2]`` enter their chains at ``spare_c006_flop_0`` and
+``spare_c027_flop_0``, and ``scan_out[2]`` leaves from ``spare_c034_flop_1``. ``spare_c027_flop_0`` is then
+the farthest clk_core port register from the mean at TT and FF, 13.3 and 11.7 ps.
 
 Inside the block, the hold slack left at the boundary at FF in the functional mode, after 8 ps of hold
-uncertainty and 5% early derate, with a minimum input and output delay of 0 ps from the mean arrival, is:
+uncertainty and 5% early derate, with a minimum input and output delay of 0 ps from the early arrival at
+the reference register (see Constraints below), is:
 
 .. list-table::
    :header-rows: 1
@@ -165,32 +193,38 @@ uncertainty and 5% early derate, with a minimum input and output delay of 0 ps f
      - From the inputs
      - To the outputs
    * - west, link layer
-     - +16.2 ps
-     - +43.9 ps
-   * - east, switch core
-     - +17.1 ps
-     - +62.1 ps
-   * - north, AHB-Lite
      - +20.2 ps
-     - +49.2 ps
+     - +47.8 ps
+   * - east, switch core
+     - +15.4 ps
+     - +55.3 ps
+   * - north, AHB-Lite
+     - +19.2 ps
+     - +50.1 ps
    * - north, scan (``scan_out``)
      -
-     - +50.9 ps
+     - +44.0 ps
 
-The figures come from the routed layout of Run 32 with sign-off's parasitics at FF. Flat timing at the chip
-top reads hold inside a block a few picoseconds worse than the block alone, which these margins cover. Any
-skew between your clock at a neighbour and the block's mean arrival comes off them.
+Each figure is the worst hold slack over the ports of its edge and direction in sign-off's timing of the
+routed layout of Run 36 with its parasitics at FF. The per-port slacks that ``make views`` takes from the
+same layout, timed as sign-off times it, give the same figures. The worst ports are ``ing_desc0[7]``,
+``ing_cr_count[14]``, ``egr_cu_data[2]``, ``egr_lane0[22]``, ``hwrite``, ``hrdata[29]`` and
+``scan_out[1]``. Flat timing at the chip top reads hold inside a block a few picoseconds worse than the
+block alone, which these margins cover. Any skew between your clock at a neighbour and the block's mean
+arrival comes off them.
 
 Register file clocks
 ~~~~~~~~~~~~~~~~~~~~
 
-In release 2.0 the rclk and wclk pins of the 18 register files are no longer clocked in every cycle. Each
+Since release 2.0 the rclk and wclk pins of the 18 register files are no longer clocked in every cycle. Each
 port has a clock gate of its own (ICGx5_ASAP7_75t_L) inside the block, enabled by the registered ``ren`` or
 ``wen`` that also drives the macro, with SE on ``scan_en``, so in shift mode every port is clocked. The
 gates hang on the block's own clk_core tree behind one buffer per pin channel, and nothing changes at the
-clock port. They clock each register file 14 to 30 ps ahead of the flops that drive its inputs at FF (Run
-27, from the router's extraction), which keeps the register files' hold cheap. The register files' timing
-rests on their typical-only models and is an estimate.
+clock port. On release 2.0's layout they clocked each register file 14 to 30 ps ahead of the flops that
+drive its inputs at FF (Run 27, from the router's extraction), which keeps the register files' hold cheap.
+That lead was not measured again on release 2.1's layout, whose clk_core tree has 47 more buffers. There
+sign-off's hold check at FF times 1,344 register file inputs, the worst with +17.0 ps (Run 36). The register
+files' timing rests on their typical-only models and is an estimate.
 
 Spare cells
 -----------
@@ -253,12 +287,13 @@ The step fails when the GDS holds a shape above M7, when an M7 shape of the abst
 stripe, when a pin of the abstract lies on another edge or layer than the pin order gives, or when an
 obstruction of the abstract lies outside M1 to M7.
 
-``make views-commit`` copies the text views (LEF, Liberty, SDC, pin order and checksums) into
-``handoff/`` at the project's root, where the release keeps them. Sign-off rebuilds the views and compares
-them with the committed ones: text must be equal, and Liberty figures may differ by 1% or 0.5 ps. The
-GDS, the SPEF and the netlist stay build products, and their checksums in ``tlp_order.sha256`` show that
-a rebuild gave the same files. Two builds of the views from one database gave identical files, GDS and
-SPEF included, and two builds of release 1.0's database from the same sources gave identical databases.
+``make views-commit`` copies the text views (LEF, Liberty, SDC, pin order, spare-cell list and
+checksums) into ``handoff/`` at the project's root, where the release keeps them. Sign-off rebuilds the
+views and compares them with the committed ones: text must be equal, and Liberty figures may differ by 1%
+or 0.5 ps. The GDS, the SPEF and the netlist stay build products, and their checksums in
+``tlp_order.sha256`` show that a rebuild gave the same files. Two builds of the views from one database
+gave identical files, GDS and SPEF included, and two builds of release 1.0's database from the same
+sources gave identical databases.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -285,16 +320,16 @@ scales cell and wire delays but not timing checks. The first two scale each cloc
 sign-off scales every cell and wire between the clock pin and the output. Never derate the setup and
 hold arcs (``-cell_check``), since they already hold the block's variation and would count it twice.
 Your own tree and wires up to the block's pins take your derates as usual. These derates are release 1.1's,
-and ``make check-views`` holds the models under them to sign-off on the layout of Run 32 (see Timing
+and ``make check-views`` holds the models under them to sign-off on the layout of Run 35 (see Timing
 models against sign-off).
 
 The capacitance of each output pin in the models is the block's own wire from its output buffer to the
-pin, up to 20 fF on the long east lanes. Your timer adds it to the load of your net, and the delay tables
+pin, up to 16 fF on the long east lanes. Your timer adds it to the load of your net, and the delay tables
 count it, so an output's delay holds the whole wire inside the block.
 
 The clock tree arcs give the nominal earliest and latest insertion delay from the clock pin to the
-clock pins of the flops and register files, at a clock slew of 0 ps. Balance your clock tree to them,
-with your own derates on them.
+clock pins of the flops and register files, at a clock slew of 0 ps, for the rising edge. Balance your
+clock tree to them, with your own derates on them. The figures are those of Run 35's models.
 
 .. list-table::
    :header-rows: 1
@@ -304,14 +339,14 @@ with your own derates on them.
      - clk_core insertion (ps)
      - hclk insertion (ps)
    * - SS
-     - 159.0 to 246.8
-     - 45.8 to 49.9
+     - 160.8 to 239.7
+     - 47.8 to 52.1
    * - TT
-     - 118.2 to 186.3
-     - 35.0 to 38.4
+     - 121.7 to 179.5
+     - 36.5 to 39.9
    * - FF
-     - 95.4 to 153.7
-     - 29.1 to 32.1
+     - 99.9 to 145.7
+     - 30.4 to 33.2
 
 Constraints
 ~~~~~~~~~~~
@@ -322,9 +357,10 @@ each port budget from the clock arrival at one reference register, the flop whos
 the mean of all flops, and takes that register's late arrival for a ``-max`` delay and its early arrival
 for a ``-min`` delay, on inputs and outputs alike. The files give the result as numbers: an input delay is
 the budget plus the arrival, and an output delay is the budget less it. For example, a west input at SS
-has a maximum input delay of 500 + 252.069 = 752.069 ps and a minimum input delay of 216.207 ps. The
+has a maximum input delay of 500 + 241.192 = 741.192 ps and a minimum input delay of 203.270 ps. The
 arrivals include the BUFx4_ASAP7_75t_L that drives the clock port. Read with the hand-off netlist and SPEF,
-the files give every port sign-off's slack, and ``make check-views`` holds them to it.
+the functional files give every port sign-off's slack, and ``make check-views`` holds them to it. The
+arrivals below are those of the hand-off files of Run 35's layout:
 
 .. list-table::
    :header-rows: 1
@@ -335,21 +371,31 @@ the files give every port sign-off's slack, and ``make check-views`` holds them 
      - clk_core, shift (ps)
      - hclk, both modes (ps)
    * - SS
-     - 252.069 late, 216.207 early
-     - 254.069 late, 217.547 early
-     - 62.548 late, 52.919 early
+     - 241.192 late, 203.270 early
+     - 236.542 late, 202.238 early
+     - 64.931 late, 54.897 early
    * - TT
-     - 187.173 late, 159.380 early
-     - 188.642 late, 160.977 early
-     - 47.008 late, 40.014 early
+     - 178.877 late, 153.124 early
+     - 176.976 late, 152.064 early
+     - 48.641 late, 41.553 early
    * - FF
-     - 150.120 late, 128.701 early
-     - 151.554 late, 130.544 early
-     - 38.192 late, 32.779 early
+     - 145.374 late, 123.997 early
+     - 144.062 late, 123.993 early
+     - 39.552 late, 33.917 early
 
-The shift mode counts clk_core from another register, since the case analysis on ``scan_en`` changes
-which registers the timer sees behind the clock gates, and with them the mean. Each file names its
-reference registers.
+The shift files count clk_core from another register, since the case analysis on ``scan_en`` changes
+which registers the view step's timer sees behind the clock gates, and with them the mean. Each file names
+its reference registers. Sign-off's own shift run (Run 36) kept the functional mode's clk_core register, so
+the shift files' clk_core port delays lie off sign-off's by up to 4.7 ps on the late side and 1.1 ps on the
+early side (at SS and TT). Scan port slacks move by the same amounts, against slacks of over 7.9 ns for
+setup and 24 ps for hold in that mode.
+
+Note that the hclk reference register at SS is a spare flop, ``spare_c084_flop_0``, and at TT another,
+``spare_c093_flop_1``, in both modes. At FF it is ``u_ahb_slave.read_addr[3]``. The spare flops over the AHB
+slave are ordinary sinks of the hclk tree (see Spare cells), so one of them can lie nearest the mean like
+any other flop. Only the arrival at its clock pin enters the constraints, and a fix that takes the flop
+changes its data connections, not its clock. The clk_core reference registers are flops of the design at
+every corner and in both modes.
 
 Timing models against sign-off
 ------------------------------
@@ -364,84 +410,84 @@ sign-off's by more than 2 ps or 1%, whichever is larger, except by the known dif
 a slack is missing on either side. It then times the hand-off netlist, SPEF and constraints of each mode
 alone, and fails when any port's slack or the worst slack differs from sign-off's by more than 0.5 ps.
 
-The table below comes from ``make check-views`` on the routed layout of Run 32, and shows the first,
+The table below comes from ``make check-views`` on the routed layout of Run 35, and shows the first,
 middle and last ports of each edge. A negative difference means that the model is the more pessimistic.
 
 ======  =====  ====================  =====  =============  ==========  ===============
 Corner  Edge   Port                  Check  Sign-off (ps)  Model (ps)  Difference (ps)
 ======  =====  ====================  =====  =============  ==========  ===============
-SS      east   ``egr_cu_data[4]``    setup  267.8          268.6       0.81
-SS      east   ``egr_cu_data[4]``    hold   60.3           59.1        -1.16
-SS      east   ``egr_cu_data[5]``    setup  266.8          267.3       0.49
-SS      east   ``egr_cu_data[5]``    hold   59.3           58.4        -0.84
-SS      east   ``egr_cu_hdr[3]``     setup  266.5          267.3       0.80
-SS      east   ``egr_cu_hdr[3]``     hold   58.8           57.6        -1.17
-SS      east   ``egr_lane0[0]``      setup  184.2          182.3       -1.88
-SS      east   ``egr_lane0[0]``      hold   217.5          218.5       1.03
-SS      east   ``egr_lane0[19]``     setup  181.3          179.5       -1.81
-SS      east   ``egr_lane0[19]``     hold   221.3          222.3       1.02
-SS      east   ``egr_valid[1]``      setup  272.7          271.3       -1.49
-SS      east   ``egr_valid[1]``      hold   140.6          141.4       0.88
-SS      north  ``haddr[6]``          setup  1369.7         1353.3      -16.35
-SS      north  ``haddr[6]``          hold   76.0           61.0        -15.02
-SS      north  ``hrdata[15]``        setup  1917.4         1916.8      -0.58
-SS      north  ``hrdata[15]``        hold   126.6          126.9       0.26
-SS      north  ``hrdata[2]``         setup  1922.7         1922.3      -0.44
-SS      north  ``hrdata[2]``         hold   119.8          120.0       0.20
-SS      north  ``hrdata[30]``        setup  1942.0         1941.5      -0.56
-SS      north  ``hrdata[30]``        hold   106.4          106.6       0.26
-SS      north  ``hsel``              setup  1563.8         1553.3      -10.45
-SS      north  ``hsel``              hold   103.7          103.3       -0.36
-SS      north  ``hwdata[0]``         setup  1872.4         1872.1      -0.23
-SS      north  ``hwdata[0]``         hold   79.5           79.0        -0.46
-SS      west   ``ing_cr_count[0]``   setup  427.7          426.2       -1.52
-SS      west   ``ing_cr_count[0]``   hold   115.3          116.4       1.07
-SS      west   ``ing_cr_count[11]``  setup  410.2          408.5       -1.68
-SS      west   ``ing_cr_count[11]``  hold   127.0          128.0       0.97
-SS      west   ``ing_desc0[32]``     setup  367.0          367.5       0.53
-SS      west   ``ing_desc0[32]``     hold   74.3           72.9        -1.46
-SS      west   ``ing_desc0[4]``      setup  375.3          376.3       0.97
-SS      west   ``ing_desc0[4]``      hold   65.3           63.5        -1.84
-SS      west   ``ing_desc1[45]``     setup  286.9          288.0       1.08
-SS      west   ``ing_desc1[45]``     hold   122.4          121.2       -1.22
-SS      west   ``ing_ready``         setup  408.7          407.1       -1.56
-SS      west   ``ing_ready``         hold   119.8          120.9       1.07
-FF      east   ``egr_cu_data[4]``    setup  353.8          354.9       1.08
-FF      east   ``egr_cu_data[4]``    hold   19.3           17.8        -1.43
-FF      east   ``egr_cu_data[5]``    setup  355.6          356.4       0.83
-FF      east   ``egr_cu_data[5]``    hold   17.7           16.6        -1.13
-FF      east   ``egr_cu_hdr[3]``     setup  353.7          354.8       1.04
-FF      east   ``egr_cu_hdr[3]``     hold   18.0           16.6        -1.33
-FF      east   ``egr_lane0[0]``      setup  323.3          321.4       -1.86
-FF      east   ``egr_lane0[0]``      hold   101.4          102.4       1.01
-FF      east   ``egr_lane0[19]``     setup  321.7          319.9       -1.87
-FF      east   ``egr_lane0[19]``     hold   102.7          103.7       1.02
-FF      east   ``egr_valid[1]``      setup  363.0          361.3       -1.66
-FF      east   ``egr_valid[1]``      hold   65.2           66.4        1.18
-FF      north  ``haddr[6]``          setup  1740.5         1732.8      -7.72
-FF      north  ``haddr[6]``          hold   28.9           21.3        -7.61
-FF      north  ``hrdata[15]``        setup  2002.2         2001.8      -0.32
-FF      north  ``hrdata[15]``        hold   59.6           59.7        0.11
-FF      north  ``hrdata[2]``         setup  2004.2         2004.0      -0.26
-FF      north  ``hrdata[2]``         hold   57.0           57.0        0.07
-FF      north  ``hrdata[30]``        setup  2012.1         2011.8      -0.32
-FF      north  ``hrdata[30]``        hold   49.7           49.9        0.12
-FF      north  ``hsel``              setup  1829.6         1824.6      -4.97
-FF      north  ``hsel``              hold   42.8           42.5        -0.23
-FF      north  ``hwdata[0]``         setup  1978.5         1978.4      -0.11
-FF      north  ``hwdata[0]``         hold   29.1           28.9        -0.20
-FF      west   ``ing_cr_count[0]``   setup  503.3          501.7       -1.66
-FF      west   ``ing_cr_count[0]``   hold   51.9           53.1        1.17
-FF      west   ``ing_cr_count[11]``  setup  494.8          493.0       -1.75
-FF      west   ``ing_cr_count[11]``  hold   58.6           59.7        1.12
-FF      west   ``ing_desc0[32]``     setup  466.8          467.6       0.78
-FF      west   ``ing_desc0[32]``     hold   26.5           25.1        -1.42
-FF      west   ``ing_desc0[4]``      setup  473.3          474.4       1.12
-FF      west   ``ing_desc0[4]``      hold   20.0           18.3        -1.70
-FF      west   ``ing_desc1[45]``     setup  441.1          442.1       1.02
-FF      west   ``ing_desc1[45]``     hold   42.1           40.5        -1.62
-FF      west   ``ing_ready``         setup  498.8          497.0       -1.70
-FF      west   ``ing_ready``         hold   55.4           56.6        1.16
+SS      east   ``egr_cu_data[4]``    setup  217.1          217.8       0.73
+SS      east   ``egr_cu_data[4]``    hold   107.4          106.3       -1.02
+SS      east   ``egr_cu_data[5]``    setup  260.2          260.5       0.31
+SS      east   ``egr_cu_data[5]``    hold   63.0           62.4        -0.56
+SS      east   ``egr_cu_hdr[3]``     setup  240.5          241.2       0.72
+SS      east   ``egr_cu_hdr[3]``     hold   88.1           87.1        -1.00
+SS      east   ``egr_lane0[0]``      setup  202.9          201.5       -1.45
+SS      east   ``egr_lane0[0]``      hold   196.8          197.6       0.81
+SS      east   ``egr_lane0[19]``     setup  199.2          197.6       -1.59
+SS      east   ``egr_lane0[19]``     hold   208.2          209.0       0.86
+SS      east   ``egr_valid[1]``      setup  281.8          280.4       -1.43
+SS      east   ``egr_valid[1]``      hold   134.8          135.5       0.69
+SS      north  ``haddr[6]``          setup  1369.8         1353.7      -16.14
+SS      north  ``haddr[6]``          hold   76.7           61.6        -15.16
+SS      north  ``hrdata[15]``        setup  1910.6         1910.0      -0.63
+SS      north  ``hrdata[15]``        hold   131.7          131.9       0.28
+SS      north  ``hrdata[2]``         setup  1917.5         1917.1      -0.46
+SS      north  ``hrdata[2]``         hold   123.6          123.8       0.20
+SS      north  ``hrdata[30]``        setup  1937.4         1936.8      -0.57
+SS      north  ``hrdata[30]``        hold   109.9          110.2       0.25
+SS      north  ``hsel``              setup  1563.9         1553.7      -10.26
+SS      north  ``hsel``              hold   101.8          101.5       -0.38
+SS      north  ``hwdata[0]``         setup  1871.0         1870.7      -0.29
+SS      north  ``hwdata[0]``         hold   80.3           79.9        -0.38
+SS      west   ``ing_cr_count[0]``   setup  420.2          418.6       -1.61
+SS      west   ``ing_cr_count[0]``   hold   121.9          122.7       0.77
+SS      west   ``ing_cr_count[11]``  setup  436.0          434.7       -1.38
+SS      west   ``ing_cr_count[11]``  hold   107.9          108.7       0.79
+SS      west   ``ing_desc0[32]``     setup  354.1          354.6       0.47
+SS      west   ``ing_desc0[32]``     hold   78.7           77.2        -1.43
+SS      west   ``ing_desc0[4]``      setup  332.9          333.8       0.92
+SS      west   ``ing_desc0[4]``      hold   96.2           94.5        -1.73
+SS      west   ``ing_desc1[45]``     setup  344.9          345.7       0.83
+SS      west   ``ing_desc1[45]``     hold   87.0           85.3        -1.73
+SS      west   ``ing_ready``         setup  398.4          396.8       -1.58
+SS      west   ``ing_ready``         hold   130.5          131.3       0.81
+FF      east   ``egr_cu_data[4]``    setup  334.8          335.4       0.65
+FF      east   ``egr_cu_data[4]``    hold   38.1           37.2        -0.93
+FF      east   ``egr_cu_data[5]``    setup  354.8          355.1       0.31
+FF      east   ``egr_cu_data[5]``    hold   20.1           19.5        -0.61
+FF      east   ``egr_cu_hdr[3]``     setup  341.3          342.0       0.67
+FF      east   ``egr_cu_hdr[3]``     hold   32.1           31.2        -0.90
+FF      east   ``egr_lane0[0]``      setup  331.6          330.3       -1.26
+FF      east   ``egr_lane0[0]``      hold   93.4           94.1        0.73
+FF      east   ``egr_lane0[19]``     setup  327.9          326.6       -1.27
+FF      east   ``egr_lane0[19]``     hold   97.6           98.3        0.65
+FF      east   ``egr_valid[1]``      setup  366.3          365.2       -1.10
+FF      east   ``egr_valid[1]``      hold   62.5           63.2        0.71
+FF      north  ``haddr[6]``          setup  1741.6         1733.9      -7.70
+FF      north  ``haddr[6]``          hold   28.9           21.2        -7.70
+FF      north  ``hrdata[15]``        setup  1999.5         1999.1      -0.33
+FF      north  ``hrdata[15]``        hold   62.1           62.2        0.14
+FF      north  ``hrdata[2]``         setup  2001.9         2001.6      -0.30
+FF      north  ``hrdata[2]``         hold   58.9           59.0        0.06
+FF      north  ``hrdata[30]``        setup  2010.1         2009.7      -0.33
+FF      north  ``hrdata[30]``        hold   51.6           51.8        0.13
+FF      north  ``hsel``              setup  1830.1         1825.1      -4.97
+FF      north  ``hsel``              hold   41.7           41.4        -0.24
+FF      north  ``hwdata[0]``         setup  1977.9         1977.7      -0.18
+FF      north  ``hwdata[0]``         hold   29.8           29.6        -0.13
+FF      west   ``ing_cr_count[0]``   setup  497.8          496.7       -1.07
+FF      west   ``ing_cr_count[0]``   hold   56.5           57.2        0.70
+FF      west   ``ing_cr_count[11]``  setup  505.4          504.1       -1.25
+FF      west   ``ing_cr_count[11]``  hold   49.8           50.6        0.80
+FF      west   ``ing_desc0[32]``     setup  463.3          463.7       0.41
+FF      west   ``ing_desc0[32]``     hold   27.0           26.0        -1.00
+FF      west   ``ing_desc0[4]``      setup  456.3          457.0       0.72
+FF      west   ``ing_desc0[4]``      hold   32.7           31.5        -1.22
+FF      west   ``ing_desc1[45]``     setup  460.2          460.8       0.63
+FF      west   ``ing_desc1[45]``     hold   29.7           28.5        -1.11
+FF      west   ``ing_ready``         setup  491.2          490.0       -1.18
+FF      west   ``ing_ready``         hold   61.7           62.5        0.75
 ======  =====  ====================  =====  =============  ==========  ===============
 
 Over all 328 compared ports, the differences lie in these ranges.
@@ -456,52 +502,59 @@ Over all 328 compared ports, the differences lie in these ranges.
      - FF (ps)
    * - east, clk_core
      - setup
-     - -2.32 to +0.99
-     - -2.05 to +1.13
+     - -1.92 to +0.84
+     - -1.44 to +0.71
    * - east, clk_core
      - hold
-     - -1.31 to +1.11
-     - -1.49 to +1.25
+     - -1.13 to +1.01
+     - -1.00 to +0.84
    * - west, clk_core
      - setup
-     - -1.70 to +1.11
-     - -1.76 to +1.17
+     - -2.31 to +0.94
+     - -2.20 to +0.75
    * - west, clk_core
      - hold
-     - -7.11 to +1.07
-     - -3.90 to +1.21
+     - -6.99 to +1.14
+     - -3.56 to +1.40
    * - north, hclk
      - setup
-     - -16.44 to -0.18
-     - -7.81 to -0.09
+     - -16.29 to -0.19
+     - -7.80 to -0.09
    * - north, hclk
      - hold
-     - -15.66 to +0.28
-     - -8.03 to +0.14
+     - -15.64 to +0.28
+     - -8.04 to +0.15
 
-The models differ from sign-off by more than 2 ps or 1% in three places. Each comes from the Liberty format,
-which gives a pin one capacitance, so your timer drives the pin as a lumped load where sign-off drives the
-wire behind it through its resistance. No derate removes them, because they are offsets, not shares of a
-delay, and the check allows each a bound of its own.
+The ranges run over every compared port of the two sessions' tables in ``build/handoff_work``. The
+step's log starts each range at zero, so it prints +0.00 where every difference is negative.
 
-- The clk_core pin loads 9.8 fF, and in the model every clk_core arc starts about 1 to 2 ps late.
-  Clock-to-output arcs and hold arcs of the inputs come out pessimistic by up to 2.3 ps, and setup arcs of
-  the inputs and early clock-to-output arcs optimistic by up to 1.3 ps. The check allows 3.5 ps on every
-  clk_core port.
+The check allows a bound of its own in three places, where the models can differ from sign-off by more
+than 2 ps or 1%. Each comes from the Liberty format, which gives a pin one capacitance, so your timer
+drives the pin as a lumped load where sign-off drives the wire behind it through its resistance. No derate
+removes them, because they are offsets, not shares of a delay. On this layout only ``haddr`` and
+``ing_valid`` go beyond 2 ps or 1%.
+
+- The clk_core pin loads 7.6 fF at SS, and in the model every clk_core arc starts about 1 to 2 ps late.
+  Clock-to-output arcs and hold arcs of the inputs come out pessimistic by up to 1.9 ps, and setup arcs of
+  the inputs and early clock-to-output arcs optimistic by up to 1.0 ps, ``ing_valid`` and ``ing_desc1``
+  aside. The check allows 3.5 ps on every clk_core port.
 - The AHB address inputs ``haddr`` reach their registers over long nets. The model reads their setup up to
-  16.4 ps and their hold up to 15.7 ps tighter than sign-off at SS, and 7.8 and 8.0 ps at FF. That side is
+  16.3 ps and their hold up to 15.6 ps tighter than sign-off at SS, and 7.8 and 8.0 ps at FF. That side is
   safe, and the check accepts it on ``haddr`` alone, up to 17 ps for setup and 16 ps for hold. Keep no
-  extra margin for it. ``hsel`` and ``hwrite`` read setup up to 10.5 ps tighter at SS, within 1% of their
-  slack of over 1.5 ns, and the other AHB ports stay within 0.7 ps.
+  extra margin for it. The AHB control inputs (``hsel``, ``hwrite``, ``hready``, ``htrans[1]`` and
+  ``hsize``) read setup 10.2 to 10.4 ps tighter at SS and about 5 ps at FF, within 1% of their slack of
+  over 1.48 ns, and the other AHB ports stay within 0.7 ps.
 - The two ``ing_valid`` inputs also reach their registers over long wires. The model reads their hold up to
-  7.1 ps tighter at SS and 3.9 ps at FF, on the safe side. The check allows 10 ps on ``ing_valid`` and
-  ``ing_desc1``, and ``ing_desc1`` stays within 1.9 ps on this layout.
+  7.0 ps tighter at SS and 3.6 ps at FF, on the safe side. The check allows 10 ps on ``ing_valid`` and
+  ``ing_desc1``. On this layout ``ing_desc1`` stays within 2.31 ps. Its bit 0 reads setup that much tighter
+  at SS and hold 1.14 ps looser at SS and 1.40 ps at FF, and a few other bits read hold up to 0.9 ps
+  looser. These are the only inputs whose hold the model reads optimistic.
 
 The reset and scan ports are left out of the comparison. The model's hold arc of ``hresetn`` lies within
 0.4 ps of sign-off at both corners.
 
-Time the boundary with the models and the derates above. The model is at most 1.2 ps optimistic for setup
-into the block and 1.3 ps for hold at your registers behind the outputs. Keep 1.5 ps of margin on the hold
-of every clk_core port, or time those paths flat: the hand-off netlist, SPEF and constraints give
-sign-off's slack at every port within 0.5 ps, and a flat run with the block's netlist and SPEF under your
-top needs no margin.
+Time the boundary with the models and the derates above. The model is at most 0.9 ps optimistic for setup
+into the block, 1.4 ps for hold at the inputs (``ing_desc1[0]``) and 1.0 ps for hold at your registers
+behind the outputs. Keep 1.5 ps of margin on the hold of every clk_core port, or time those paths flat:
+the hand-off netlist, SPEF and constraints give sign-off's slack at every port within 0.5 ps, and a flat
+run with the block's netlist and SPEF under your top needs no margin.
