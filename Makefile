@@ -26,7 +26,7 @@ FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
 .PHONY: all ci check-design check-bench-1.25 check-reference check-early check-floorplan check-cases check-layout model \
-	proofs handshake-mutants bench-on-1.0-fails signoff release release-1.0 release-1.1 release-2.0 clean ir-drain footprint \
+	proofs handshake-mutants bench-on-1.0-fails signoff release release-1.0 release-1.1 release-2.0 release-2.1 clean ir-drain footprint \
 	footprint-check
 
 all: place
@@ -163,6 +163,7 @@ release:
 # No lock lies beside such a checkout, so sign-off's lock check has nothing to compare there.
 RELEASE_1_1 = eb90cff
 RELEASE_2_0 = 817b7aa
+RELEASE_2_1 = e387bd3
 
 # Arguments: release, commit, the make commands that its README gives, one make call each.
 define release_rebuild
@@ -186,6 +187,9 @@ release-1.1:
 
 release-2.0:
 	$(call release_rebuild,2.0,$(RELEASE_2_0),final -j3+signoff release)
+
+release-2.1:
+	$(call release_rebuild,2.1,$(RELEASE_2_1),final -j3+signoff release)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/dft $(BUILD)/platform $(BUILD)/signoff*

@@ -36,3 +36,4 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 35_spare_cells,4721254,signoff timing,0.0318,0.000,0.0151,,0,10381,115 spare clusters (1840 cells 230 flops 238.1 um2) laid after global placement; sign-off placement structure slack clocks electrical pass; 72688 instances; SLVT 7.9%; 4141 hold buffers; chains 1467 to 1468 and 74; own layout checks pass
 34_release_2_0_rebuilt,817b7aa,release,0.034,0.000,0.0151,,0,10205,make release-2.0 (96 min) on a work tree of commit 817b7aa: SIGNOFF PASS in make signoff (30 checks lock not applicable) and in the release run; make ir-drain 1.90% VDD 1.73% VSS; final DEF equal to Runs 32 and 33 by checksum
 36_spare_signoff,3f887ea,signoff,0.0318,0.000,0.0151,,0,10381,whole sign-off with --record of Run 35 layout: SIGNOFF PASS 30 checks (lock rebuilt frozen judged) 54.48 mW drop 1.42% VDD 1.46% VSS; make ir-drain 1.91% VDD 1.73% VSS 51.33 mW; utilization 50.8% as sign-off counts it
+38_release_2_1_clean,e387bd3,release,0.0318,0.000,0.0151,,0,10381,clean checkout make final make -j3 signoff: SIGNOFF PASS 31 checks with lock frozen rebuilt record judged; make ir-drain 1.91% VDD 1.73% VSS; make release SIGNOFF PASS; final DEF equal to Runs 35 and 36
