@@ -115,6 +115,12 @@ CASES = [
      1, "moved: INVx2_ASAP7_75t_L at (2.160, 1.080) R0 now INVx2_ASAP7_75t_L at (2.214, 1.080) R0"),
     ("GDS pair with an M5 change", gds_diff("gds_m5_changed"),
      1, "FAIL, shapes changed outside the allowed layers: M5"),
+    ("metal-only ECO with a longer M5 wire", ["python3", "scripts/metal_eco_splice.py", "--tech-lef",
+                                              os.path.join(FLOW_HOME, "platforms/asap7/lef/asap7_tech_1x_201209.lef"),
+                                              "--start", "tests/cases/metal_eco_start.def",
+                                              "--check", "tests/cases/metal_eco_m5_longer.def",
+                                              "--report", f"{CASES_LOG}/metal_eco_m5_longer.json"],
+     1, "long_net: a path above M4 added: M5 ( 1200 1140 ) ( * 5200 )"),
 ]
 
 

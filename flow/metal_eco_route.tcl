@@ -1,0 +1,95 @@
+# Routing of the changed connections alone
+
+# Read the patched layout and the nets to join
+foreach lef $::env(ECO_LEFS) {
+    read_lef $lef
+}
+read_def $::env(ECO_PATCHED_DEF)
+set block [ord::get_db_block]
+set route_nets {}
+source $::env(ECO_REQUEST)
+puts "metal_eco_route: [llength $route_nets] nets to join in $::env(ECO_PATCHED_DEF)"
+
+# Move the pins that the router joins to a branch net of their own
+# The rest of each net, with its kept wiring, is held as special wiring like every other net, so the branch ends on
+# a kept pin and never reroutes the net. Its wiring joins the net again when it is spliced into the patched DEF.
+set branches {}
+foreach item $route_nets {
+    lassign $item name branch_name pins
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "metal_eco_route: net $name is missing"
+    }
+
+    # Compare names without the escapes of the DEF, which the database keeps and a Tcl list drops
+    set wanted {}
+    foreach pin $pins {
+        lappend wanted [join $pin /]
+    }
+    set branch [odb::dbNet_create $block $branch_name]
+    set moved 0
+    foreach iterm [$net getITerms] {
+        if {[lsearch -exact $wanted [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] >= 0} {
+            $iterm disconnect
+            $iterm connect $branch
+            incr moved
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[lsearch -exact $wanted [string map {\\ {}} "PIN/[$bterm getName]"]] >= 0} {
+            $bterm disconnect
+            $bterm connect $branch
+            incr moved
+        }
+    }
+    if {$moved != [llength $pins]} {
+        error "metal_eco_route: $moved of the [llength $pins] pins of $name found for its branch"
+    }
+    dict set branches $branch_name 1
+}
+
+# Hold every other net, and the kept wiring of the routed ones, as special wiring
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set held 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getVia]
+                    }
+                    lassign [$box getViaXY] x y
+                    odb::dbSBox_create $swire $via $x $y NONE
+                } else {
+                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                }
+            }
+        }
+        odb::dbWire_destroy $wire
+    }
+    if {![dict exists $branches [$net getName]]} {
+        $net setSpecial
+        incr held
+    }
+}
+puts "metal_eco_route: $held nets held as special wiring"
+
+# Route the branches on M2 to M4
+set_routing_layers -signal M2-M4
+set_global_routing_layer_adjustment M2-M4 0.25
+global_route -verbose
+# Stop after a few rounds, since a violation that the first rounds leave sits against held wiring
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ROUNDS)
+write_def $::env(ECO_ROUTED_DEF)
+puts "metal_eco_route: wrote $::env(ECO_ROUTED_DEF)"

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Router rule markers that touch the changed nets of an ECO layout."""
+
+import argparse
+import glob
+import json
+import re
+import sys
+
+TILES = ("17", "21.3", "13.1")
+
+
+def read_markers(path):
+    """(rule, layer, nets, box) of each marker in one report of the checker."""
+    with open(path) as handle:
+        text = handle.read()
+    found = []
+    for rule, sources, x1, y1, x2, y2, layer in re.findall(
+            r"violation type: (.*?)\n\tsrcs: (.*?)\n\tbbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)", text):
+        nets = tuple(sorted(name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)))
+        found.append((rule, layer, nets, tuple(float(number) for number in (x1, y1, x2, y2)), sources))
+    return found
+
+
+def overlap(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--markers", required=True, help="prefix of the checker's reports, PREFIX.TILE.BOX")
+    parser.add_argument("--boxes", required=True, help="the boxes that were checked")
+    parser.add_argument("--splice", required=True, help="figures of the splice, which list the changed nets")
+    parser.add_argument("--out", required=True, help="the markers that touch a changed net")
+    args = parser.parse_args()
+
+    with open(args.splice) as handle:
+        changed = set(json.load(handle)["changed_nets"])
+    with open(args.boxes) as handle:
+        count = sum(1 for line in handle if line.strip())
+
+    # Take a marker only where every tile size shows it
+    by_tile = {}
+    for tile in TILES:
+        paths = glob.glob(f"{args.markers}.{tile}.*")
+        if len(paths) != count:
+            print(f"metal_eco_markers: FAIL: {count} boxes were to be checked at tiles of {tile} um, "
+                  f"{len(paths)} reports came back")
+            return 1
+        by_tile[tile] = [marker for path in paths for marker in read_markers(path)]
+    first, *others = TILES
+    kept = []
+    for rule, layer, nets, box, sources in by_tile[first]:
+        if not set(nets) & changed:
+            continue
+        if all(any(rule == other[0] and layer == other[1] and nets == other[2] and overlap(box, other[3])
+                   for other in by_tile[tile]) for tile in others):
+            kept.append((rule, layer, nets, box, sources))
+    with open(args.out, "w") as handle:
+        for rule, layer, nets, box, sources in kept:
+            handle.write(f"violation type: {rule}\n\tsrcs: {sources}\n\tbbox = ({box[0]:.4f}, {box[1]:.4f}) - "
+                         f"({box[2]:.4f}, {box[3]:.4f}) on Layer {layer}\n")
+    print(f"metal_eco_markers: {len(by_tile[first])} markers in {count} boxes, {len(kept)} of them on changed nets "
+          f"at every tile size")
+    for rule, layer, nets, box, _ in kept[:10]:
+        print(f"  {rule} on {layer}: {' and '.join(nets)} at {(box[0] + box[2]) / 2:.3f} {(box[1] + box[3]) / 2:.3f} um")
+    return 1 if kept else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
