@@ -15,6 +15,7 @@ include tools/tools.mk
 include tools/views.mk
 include tools/dft.mk
 include tools/eco_qualification.mk
+include tools/metal_eco.mk
 include tools/eco.mk
 include tools/eco_timing.mk
 include tools/equivalence.mk

@@ -1,0 +1,303 @@
+# Metal-only ECO on release 2.1's routed layout
+
+# ECO_CHANGE names the change: its RTL patches are tests/cases/eco_$(ECO_CHANGE)_*.patch, and its work folder is
+# build/metal_eco/$(ECO_CHANGE). The start is release 2.1's routed layout as make final builds it.
+ECO_CHANGE ?= q1
+METAL_ECO = $(BUILD)/metal_eco
+METAL_ECO_BASE_DEF ?= $(BUILD)/flow/tlp_order_final.def
+METAL_ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
+METAL_ECO_PATCHES ?= $(sort $(wildcard tests/cases/eco_$(ECO_CHANGE)_*.patch))
+METAL_ECO_WORK = $(METAL_ECO)/$(ECO_CHANGE)
+METAL_ECO_SRC = $(METAL_ECO_WORK)/src
+METAL_ECO_DESIGN = $(METAL_ECO_WORK)/design.json
+METAL_ECO_THREADS = 4
+METAL_ECO_OPENROAD = openroad -no_init -no_splash -threads $(METAL_ECO_THREADS) -exit
+
+# Wall time of each step, which the report adds up
+metal_eco_clock = echo "$(1) $$(date +%s)" >> $(METAL_ECO_WORK)/times.tsv
+
+# Fixed copy of the start, which the sign-off configurations name as the frozen start
+METAL_ECO_START ?= $(METAL_ECO)/start
+METAL_ECO_START_DEF = $(METAL_ECO_START)/tlp_order_final.def
+METAL_ECO_START_NETLIST = $(METAL_ECO_START)/6_final.v
+
+.PHONY: metal-eco metal-eco-start metal-eco-sources metal-eco-synth metal-eco-plan metal-eco-patch metal-eco-route \
+	metal-eco-gds metal-eco-timing metal-eco-equivalence metal-eco-compare metal-eco-report
+
+metal-eco-start: $(METAL_ECO_START)/stamp
+
+$(METAL_ECO_START)/stamp: $(METAL_ECO_BASE_DEF)
+	rm -rf $(METAL_ECO_START)
+	mkdir -p $(METAL_ECO_START)
+	cp $(METAL_ECO_BASE_DEF) $(METAL_ECO_START)/tlp_order_final.def
+	cp $(METAL_ECO_BASE_RESULTS)/6_final.v $(METAL_ECO_BASE_RESULTS)/6_final.gds $(METAL_ECO_BASE_RESULTS)/6_final.sdc \
+		$(METAL_ECO_START)/
+	cd $(METAL_ECO_START) && md5sum tlp_order_final.def 6_final.v 6_final.gds > start.md5
+	touch $@
+
+$(METAL_ECO_START_DEF) $(METAL_ECO_START_NETLIST): $(METAL_ECO_START)/stamp ;
+
+# Changed copy of the sources
+metal-eco-sources: $(METAL_ECO_WORK)/sources.stamp
+
+$(METAL_ECO_DESIGN): $(METAL_ECO_WORK)/sources.stamp ;
+
+$(METAL_ECO_WORK)/sources.stamp: design.json $(METAL_ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) \
+		$(wildcard tests/eco/*) scripts/metal_eco_design.py
+	@test -n "$(METAL_ECO_PATCHES)" || { echo "metal-eco: no patch tests/cases/eco_$(ECO_CHANGE)_*.patch"; exit 1; }
+	rm -rf $(METAL_ECO_SRC)
+	mkdir -p $(METAL_ECO_SRC)
+	cp -r rtl tb $(METAL_ECO_SRC)/
+	for patch in $(METAL_ECO_PATCHES); do \
+		echo "metal-eco: applying $$patch"; \
+		patch --no-backup-if-mismatch -s -p1 -d $(METAL_ECO_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/metal_eco_design.py --design design.json --prefix $(METAL_ECO_SRC) --out $(METAL_ECO_DESIGN)
+	touch $@
+
+# Synthesis of the changed RTL with the project's script and settings
+METAL_ECO_SYNTH_DIR = $(METAL_ECO_WORK)/synth
+METAL_ECO_SYNTH_NETLIST = $(METAL_ECO_SYNTH_DIR)/tlp_order.v
+
+metal-eco-synth: $(METAL_ECO_SYNTH_NETLIST)
+
+$(METAL_ECO_SYNTH_NETLIST): $(METAL_ECO_WORK)/sources.stamp tools/synth.tcl flow/constraints/func.sdc $(PLATFORM_COPY)/STACK
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,synthesis_start)
+	mkdir -p $(METAL_ECO_SYNTH_DIR)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(METAL_ECO_DESIGN)"))["files"]))' \
+		> $(METAL_ECO_SYNTH_DIR)/files.txt
+	gatesyn tools/synth.tcl $(METAL_ECO_SYNTH_DIR)/files.txt $@ $(METAL_ECO_SYNTH_DIR)/stages $(PLATFORM_COPY) \
+		flow/constraints/func.sdc > $(METAL_ECO_SYNTH_DIR)/synth.log 2>&1; status=$$?; \
+		grep "^synth:\|ERROR" $(METAL_ECO_SYNTH_DIR)/synth.log; exit $$status
+	@$(call metal_eco_clock,synthesis_end)
+
+# Libraries and views of the seven-layer platform
+METAL_ECO_LIB_DIR = $(PLATFORM_COPY)/lib/NLDM
+metal_eco_libs = $(foreach vt,LVT RVT SLVT,$(METAL_ECO_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(METAL_ECO_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(METAL_ECO_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(METAL_ECO_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(METAL_ECO_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(METAL_ECO_LIB_DIR)/fakeregfile_64x64.lib $(METAL_ECO_LIB_DIR)/fakeregfile_32x46.lib
+METAL_ECO_TECH_LEF = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef
+METAL_ECO_LEFS = $(METAL_ECO_TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_COPY)/lef/fakeregfile_64x64.lef $(PLATFORM_COPY)/lef/fakeregfile_32x46.lef
+
+# The changed cones, cut where the routed netlist has a net of equal value on random patterns
+METAL_ECO_PLAN = $(METAL_ECO_WORK)/plan
+
+metal-eco-plan: $(METAL_ECO_PLAN)/plan.json
+
+$(METAL_ECO_PLAN)/plan.json: $(METAL_ECO_SYNTH_NETLIST) $(METAL_ECO_START_NETLIST) scripts/metal_eco_plan.py \
+		scripts/metal_eco_netlist.py
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,plan_start)
+	mkdir -p $(METAL_ECO_PLAN)
+	$(PYTHON) scripts/metal_eco_plan.py --liberty $(call metal_eco_libs,SS) --start $(METAL_ECO_START_NETLIST) \
+		--target $(METAL_ECO_SYNTH_NETLIST) --ignore-port "scan_out*" --out $(METAL_ECO_PLAN) \
+		> $(METAL_ECO_WORK)/plan.log 2>&1; status=$$?; cut -c1-240 $(METAL_ECO_WORK)/plan.log; exit $$status
+	@$(call metal_eco_clock,plan_end)
+
+# The cones on the spare types alone: gatesyn maps them with every other cell barred, and proves each map
+$(METAL_ECO_PLAN)/mapped.v: $(METAL_ECO_PLAN)/plan.json tools/metal_eco_map.tcl
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,map_start)
+	gatesyn tools/metal_eco_map.tcl $(METAL_ECO_PLAN)/cones.v $@ $(PLATFORM_COPY) > $(METAL_ECO_PLAN)/map.log 2>&1; \
+		status=$$?; grep "^metal_eco_map:\|PROOF\|ERROR\|rror" $(METAL_ECO_PLAN)/map.log; exit $$status
+	@$(call metal_eco_clock,map_end)
+
+# Nearest free spare of each type, and the connections that change
+METAL_ECO_EDITS = $(METAL_ECO_WORK)/edits.json
+
+$(METAL_ECO_EDITS): $(METAL_ECO_PLAN)/mapped.v $(METAL_ECO_START_DEF) scripts/metal_eco_assign.py
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,assign_start)
+	$(PYTHON) scripts/metal_eco_assign.py --liberty $(call metal_eco_libs,SS) --start $(METAL_ECO_START_NETLIST) \
+		--def $(METAL_ECO_START_DEF) --plan $(METAL_ECO_PLAN)/plan.json --mapped $(METAL_ECO_PLAN)/mapped.v \
+		--prefix eco_$(ECO_CHANGE)_ --out $@ > $(METAL_ECO_WORK)/assign.log 2>&1; status=$$?; \
+		cat $(METAL_ECO_WORK)/assign.log; exit $$status
+	@$(call metal_eco_clock,assign_end)
+
+# Patched DEF with the wiring cut at pins that leave a net, and the branches that the router must add
+METAL_ECO_LAYOUT = $(METAL_ECO_WORK)/layout
+
+metal-eco-patch: $(METAL_ECO_LAYOUT)/patched.def
+
+metal_eco_patch = openroad -python -exit scripts/metal_eco_patch.py --lef $(METAL_ECO_LEFS) --def $(METAL_ECO_START_DEF) \
+	--edits $(METAL_ECO_EDITS) --out $(METAL_ECO_LAYOUT)/patched.def --request $(METAL_ECO_LAYOUT)/request.tcl \
+	--summary $(METAL_ECO_LAYOUT)/summary.json --retry-state $(METAL_ECO_LAYOUT)/attempts.json
+
+$(METAL_ECO_LAYOUT)/patched.def: $(METAL_ECO_EDITS) scripts/metal_eco_patch.py scripts/metal_eco_def.py
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,patch_start)
+	mkdir -p $(METAL_ECO_LAYOUT)
+	rm -f $(METAL_ECO_LAYOUT)/attempts.json
+	$(metal_eco_patch) > $(METAL_ECO_LAYOUT)/patch.log 2>&1; status=$$?; \
+		grep "^metal_eco_patch" $(METAL_ECO_LAYOUT)/patch.log; exit $$status
+	@$(call metal_eco_clock,patch_end)
+
+# Branches routed in a session of their own on M2 to M4, with every other wire held, spliced into the patched DEF
+# and checked against the start and the router's rules
+# The session runs in openroad: laypnr's router counted 91,928 violations among the held wiring and stopped after
+# 0 rounds, so it could neither repair nor judge a new branch. The router does not hold a branch to every rule
+# against held wiring (corner spacing among them), so the spliced layout is checked again with every net as it is.
+# A branch left with a violation is routed again to another pin of its net. Where no attempt is clean, the one with
+# the fewest router violations, and then the fewest rule markers, is kept and its faults are listed in
+# route_misses.txt, which the report shows.
+METAL_ECO_ROUTE_ROUNDS = 12
+METAL_ECO_ROUTE_ATTEMPTS = 5
+METAL_ECO_DEF = $(METAL_ECO_LAYOUT)/tlp_order_eco.def
+METAL_ECO_NETLIST = $(METAL_ECO_LAYOUT)/tlp_order_eco.v
+
+metal-eco-route: $(METAL_ECO_DEF)
+
+$(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/metal_eco_check.tcl \
+		scripts/metal_eco_splice.py scripts/metal_eco_markers.py
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,route_start)
+	rm -f $@ $(METAL_ECO_LAYOUT)/best.*
+	best=""; \
+	for attempt in $$(seq 1 $(METAL_ECO_ROUTE_ATTEMPTS)); do \
+		if [ $$attempt -gt 1 ]; then \
+			$(metal_eco_patch) --retry $(METAL_ECO_LAYOUT)/faults.rpt > $(METAL_ECO_LAYOUT)/patch_$$attempt.log 2>&1 \
+				|| { tail -5 $(METAL_ECO_LAYOUT)/patch_$$attempt.log; exit 1; }; \
+			grep "another attempt" $(METAL_ECO_LAYOUT)/patch_$$attempt.log | cut -c1-240; \
+		fi; \
+		ECO_LEFS="$(METAL_ECO_LEFS)" ECO_PATCHED_DEF=$< ECO_REQUEST=$(METAL_ECO_LAYOUT)/request.tcl \
+			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/routed.def \
+			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
+			> $(METAL_ECO_LAYOUT)/route_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/route_$$attempt.log; exit 1; }; \
+		violations=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/route_drc.rpt); \
+		$(PYTHON) scripts/metal_eco_splice.py --tech-lef $(METAL_ECO_TECH_LEF) --start $(METAL_ECO_START_DEF) \
+			--patched $< --routed $(METAL_ECO_LAYOUT)/routed.def --summary $(METAL_ECO_LAYOUT)/summary.json \
+			--edits $(METAL_ECO_EDITS) --out $@.part --report $(METAL_ECO_LAYOUT)/splice.json \
+			--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt > $(METAL_ECO_LAYOUT)/splice.log 2>&1 \
+			|| { cut -c1-240 $(METAL_ECO_LAYOUT)/splice.log; exit 1; }; \
+		rm -f $(METAL_ECO_LAYOUT)/markers.rpt.*; \
+		ECO_LEFS="$(METAL_ECO_LEFS)" ECO_DEF=$@.part ECO_BOXES=$(METAL_ECO_LAYOUT)/check_boxes.txt \
+			ECO_MARKERS=$(METAL_ECO_LAYOUT)/markers.rpt $(METAL_ECO_OPENROAD) flow/metal_eco_check.tcl \
+			> $(METAL_ECO_LAYOUT)/check_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/check_$$attempt.log; exit 1; }; \
+		$(PYTHON) scripts/metal_eco_markers.py --markers $(METAL_ECO_LAYOUT)/markers.rpt \
+			--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt --splice $(METAL_ECO_LAYOUT)/splice.json \
+			--out $(METAL_ECO_LAYOUT)/markers.rpt > $(METAL_ECO_LAYOUT)/markers_$$attempt.log; \
+		test $$? -le 1 || { cat $(METAL_ECO_LAYOUT)/markers_$$attempt.log; exit 1; }; \
+		markers=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/markers.rpt); \
+		cat $(METAL_ECO_LAYOUT)/route_drc.rpt $(METAL_ECO_LAYOUT)/markers.rpt > $(METAL_ECO_LAYOUT)/faults.rpt; \
+		echo "metal-eco-route: attempt $$attempt, $$violations router violations, $$markers rule markers on changed nets"; \
+		faults=$$((1000 * violations + markers)); \
+		if [ -z "$$best" ] || [ $$faults -lt $$best ]; then \
+			best=$$faults; \
+			for file in splice.json splice.log faults.rpt summary.json request.tcl; do \
+				cp $(METAL_ECO_LAYOUT)/$$file $(METAL_ECO_LAYOUT)/best.$$file; \
+			done; \
+			mv $@.part $(METAL_ECO_LAYOUT)/best.def; \
+			echo "attempt $$attempt: $$violations router violations, $$markers rule markers" > $(METAL_ECO_LAYOUT)/best.summary; \
+		fi; \
+		test $$faults -eq 0 && break; \
+	done; \
+	for file in splice.json splice.log summary.json request.tcl; do \
+		mv $(METAL_ECO_LAYOUT)/best.$$file $(METAL_ECO_LAYOUT)/$$file; \
+	done; \
+	{ cat $(METAL_ECO_LAYOUT)/best.summary; cat $(METAL_ECO_LAYOUT)/best.faults.rpt; } > $(METAL_ECO_LAYOUT)/route_misses.txt; \
+	echo "metal-eco-route: kept $$(cat $(METAL_ECO_LAYOUT)/best.summary)"; cut -c1-240 $(METAL_ECO_LAYOUT)/splice.log; \
+	mv $(METAL_ECO_LAYOUT)/best.def $@
+	touch $@
+	@$(call metal_eco_clock,route_end)
+
+# Netlist of the ECO layout
+$(METAL_ECO_NETLIST): $(METAL_ECO_DEF) flow/metal_eco_netlist.tcl
+	ECO_LEFS="$(METAL_ECO_LEFS)" ECO_DEF=$< ECO_NETLIST=$@ $(METAL_ECO_OPENROAD) flow/metal_eco_netlist.tcl \
+		> $(METAL_ECO_LAYOUT)/netlist.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/netlist.log; exit 1; }
+
+# GDS by the flow's own merge step, on a variant whose final DEF is the ECO layout
+METAL_ECO_FLOW = $(METAL_ECO_WORK)/flow
+METAL_ECO_VARIANT = metal_eco
+METAL_ECO_RESULTS = $(CURDIR)/$(METAL_ECO_FLOW)/results/asap7/tlp_order/$(METAL_ECO_VARIANT)
+METAL_ECO_GDS = $(METAL_ECO_RESULTS)/6_final.gds
+
+metal-eco-gds: $(METAL_ECO_GDS)
+
+$(METAL_ECO_GDS): $(METAL_ECO_DEF)
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,gds_start)
+	rm -rf $(METAL_ECO_FLOW)
+	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_FLOW)/logs/asap7/tlp_order/$(METAL_ECO_VARIANT)
+	cp $< $(METAL_ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(CURDIR)/$(METAL_ECO_FLOW) FLOW_VARIANT=$(METAL_ECO_VARIANT) PLATFORM_DIR=$(abspath $(PLATFORM_COPY)) \
+		do-gds > $(METAL_ECO_WORK)/gds.log 2>&1 || { tail -20 $(METAL_ECO_WORK)/gds.log; exit 1; }
+	test -s $@
+	@$(call metal_eco_clock,gds_end)
+
+# Layers on which a shape changed, from the project's GDS comparison
+METAL_ECO_ALLOWED = M1 V1 M2 V2 M3 V3 M4
+
+metal-eco-compare: $(METAL_ECO_WORK)/gds_diff.log
+
+$(METAL_ECO_WORK)/gds_diff.log: $(METAL_ECO_GDS) $(METAL_ECO_START)/stamp
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,compare_start)
+	@test -f scripts/gds_layer_diff.py || { echo "metal-eco-compare: scripts/gds_layer_diff.py is missing"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(METAL_ECO_START)/6_final.gds $(METAL_ECO_GDS) \
+		--layer-map $(PLATFORM_COPY)/KLayout/asap7.lyt --allowed "$(METAL_ECO_ALLOWED)" > $@.part 2>&1; status=$$?; cat $@.part; test $$status -eq 0 || exit $$status
+	mv $@.part $@
+	@$(call metal_eco_clock,compare_end)
+
+# Timing at SS, TT and FF in both modes, a session each, with sign-off's extraction; the start is timed once
+# Sign-off names one rules file for all three corners, so the first session extracts and the others read its SPEF.
+METAL_ECO_CORNERS = SS TT FF
+METAL_ECO_MODES = func shift
+
+# Arguments: DEF, folder, corner, mode, file of the changed nets or nothing
+define metal_eco_timing_session
+	ECO_CORNER=$(3) ECO_MODE=$(4) ECO_LEFS="$(METAL_ECO_LEFS)" ECO_LIBS="$(call metal_eco_libs,$(3))" ECO_DEF=$(1) \
+		ECO_VIA_RC=$(PLATFORM_COPY)/setRC.tcl ECO_RCX=$(PLATFORM_COPY)/rcx_patterns.rules ECO_SPEF=$(2)/extracted.spef \
+		ECO_SDC=flow/constraints/$(4).sdc ECO_SUMMARY=$(2)/$(4)_$(3).tsv ECO_NETS=$(5) \
+		$(METAL_ECO_OPENROAD) flow/metal_eco_timing.tcl > $(2)/$(4)_$(3).log 2>&1 \
+		|| { tail -20 $(2)/$(4)_$(3).log; exit 1; }; grep "^metal_eco_timing" $(2)/$(4)_$(3).log
+
+endef
+
+$(METAL_ECO_START)/timing/stamp: $(METAL_ECO_START)/stamp flow/metal_eco_timing.tcl
+	rm -rf $(METAL_ECO_START)/timing
+	mkdir -p $(METAL_ECO_START)/timing
+	$(foreach corner,$(METAL_ECO_CORNERS),$(foreach mode,$(METAL_ECO_MODES),$(call metal_eco_timing_session,$(METAL_ECO_START_DEF),$(METAL_ECO_START)/timing,$(corner),$(mode),)))
+	touch $@
+
+metal-eco-timing: $(METAL_ECO_WORK)/timing/stamp
+
+$(METAL_ECO_WORK)/timing/stamp: $(METAL_ECO_DEF) $(METAL_ECO_START)/timing/stamp flow/metal_eco_timing.tcl
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,timing_start)
+	rm -rf $(METAL_ECO_WORK)/timing
+	mkdir -p $(METAL_ECO_WORK)/timing
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(METAL_ECO_LAYOUT)/splice.json"))["changed_nets"]))' \
+		> $(METAL_ECO_WORK)/timing/changed_nets.txt
+	$(foreach corner,$(METAL_ECO_CORNERS),$(foreach mode,$(METAL_ECO_MODES),$(call metal_eco_timing_session,$(METAL_ECO_DEF),$(METAL_ECO_WORK)/timing,$(corner),$(mode),$(METAL_ECO_WORK)/timing/changed_nets.txt)))
+	touch $@
+	@$(call metal_eco_clock,timing_end)
+
+# Proof of the patched netlist against the changed RTL, with the equivalence check's reading of the RTL and its job
+# The unused spares come off the copy of the netlist: their outputs drive nothing, and the spare flops' data is tied,
+# so they hold no state that the functional mode can see.
+METAL_ECO_EQUIV = $(METAL_ECO_WORK)/equiv
+METAL_ECO_RTL = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(METAL_ECO_DESIGN)"))["files"]))' 2>/dev/null))
+
+metal-eco-equivalence: $(METAL_ECO_EQUIV)/stamp
+
+$(METAL_ECO_EQUIV)/stamp: $(METAL_ECO_NETLIST) $(METAL_ECO_WORK)/sources.stamp tools/eqcheck_placed.yaml.in
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,equivalence_start)
+	rm -rf $(METAL_ECO_EQUIV)
+	mkdir -p $(METAL_ECO_EQUIV)/in
+	$(call equiv_read,$(METAL_ECO_RTL),$(METAL_ECO_EQUIV)/in/reference.v,delete -port tlp_order/scan_out;,)
+	$(PYTHON) scripts/metal_eco_netlist_copy.py --netlist $(METAL_ECO_NETLIST) --edits $(METAL_ECO_EDITS) \
+		--out $(METAL_ECO_EQUIV)/in/placed.v
+	$(call equiv_job,tools/eqcheck_placed.yaml.in,$(METAL_ECO_EQUIV)/job.yaml,$(EQUIV_CELL_LIBS))
+	$(call equiv_run,$(METAL_ECO_EQUIV),0,Verdict: EQUIVALENT)
+	touch $@
+	@$(call metal_eco_clock,equivalence_end)
+
+# The report, and the whole stage
+METAL_ECO_REPORT = $(METAL_ECO_WORK)/report.rst
+
+metal-eco-report: $(METAL_ECO_REPORT)
+
+$(METAL_ECO_REPORT): $(METAL_ECO_WORK)/timing/stamp $(METAL_ECO_WORK)/gds_diff.log $(METAL_ECO_EQUIV)/stamp \
+		scripts/metal_eco_report.py
+	$(PYTHON) scripts/metal_eco_report.py --change $(ECO_CHANGE) --work $(METAL_ECO_WORK) \
+		--start-timing $(METAL_ECO_START)/timing --corners $(METAL_ECO_CORNERS) --modes $(METAL_ECO_MODES) --out $@
+
+metal-eco: $(METAL_ECO_REPORT)
+	@cat $(METAL_ECO_REPORT)
