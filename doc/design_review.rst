@@ -443,6 +443,19 @@ release was built.
      - low
      - Budgets restated from the grid, utilization on sign-off's basis.
      - the spare report's figures and the README's table against release 2.0 (Runs 35 and 38)
+   * - 2.1, M1 in the mask aim
+     - The GDS comparison of the metal-only stage allowed M1 with V1 to M4, so a fix whose router patched
+       pin access on M1 passed the comparison though it would cost the M1 mask.
+     - medium
+     - The comparison allows V1 to M4 only; Q2's GDS now fails it on M1. The stage itself still changes M1
+       (open).
+     - Run 37
+   * - 2.1, restructured loop change
+     - Synthesis of Q1's RTL restructures the arbitration cones around the new term, so matching it on
+       metal takes 50 spares on 114 nets, whose routing on M2 to M4 beside the arbiter did not converge.
+     - high
+     - None yet: a plan that keeps the released netlist's structure and adds only the new term is open.
+     - Run 37
    * - 2.1, hook frame
      - The spare script and the chain stitching ran in one frame of the flow's hook, and the stitching
        stopped on a variable name that the spare script had set.

@@ -246,6 +246,48 @@ The spares change nothing at the ports, and the spare flops are ordinary sinks o
 of the scan chains: chains 0 to 6 hold 1,467 or 1,468 flops, chain 7 holds 74. A spare flop's D is tied low,
 so in functional mode it holds 0, and in shift mode it shifts like every other flop.
 
+Metal-only fixes
+----------------
+
+Release 2.1 holds about 115 clusters of spare cells (see the spare-cell list of the hand-off), so a logic fix
+found after tape-out can be made on metal alone. Every cell, fill and tap keeps its place, and the fix costs
+the masks V1 to M4 at most. V4 to M7, the chip top's M7 stripes and every clock wire stay as they are.
+
+You run the fix with ``make metal-eco ECO_CHANGE=NAME``. It takes three inputs:
+
+- the routed layout of release 2.1 (final DEF, netlist and GDS), copied once to ``build/metal_eco/start``;
+- the change as RTL patches ``tests/cases/eco_NAME_*.patch``, applied to a copy of the sources;
+- the project's synthesis script, which synthesizes the changed copy with the released settings.
+
+The stage compares the new netlist with the routed one register by register. It gives the nets whose function
+changed a new driver, or moves a register input to new logic, and builds that logic from the spare types only
+(NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, INV, BUF, and the spare flop of the register's clock for a new
+register). Each new gate takes the nearest free spare of its type. A replaced gate stays in place with its
+output cut off on M1 to M4. The new connections are routed in a session of their own on M2 to M4, with every
+other wire held, and spliced into the released DEF.
+
+Before you take the result, the stage checks that:
+
+- every cell, fill and tap is where it was, and no net outside the change differs from the start;
+- no shape changed above M4, in the DEF and in the GDS (``scripts/gds_layer_diff.py``);
+- the router left no violation on the new branches, and no clock net changed;
+- the patched netlist is equal to the changed RTL (the equivalence checker, with scan held off);
+- setup and hold slack at SS, TT and FF in the functional and shift modes, before and after.
+
+The qualification of the stage on release 2.1's layout (Run 37) showed its limits. The sticky status bit Q2
+took 17 spares, changed 48 nets and kept setup and hold at every corner, and sign-off found V4 to M7 and every
+cell unchanged and the netlist equal to the changed RTL; but three rule markers stayed on the new branches,
+one spare input missed its slew limit, and the router's pin access changed M1 in eight places, so that fix
+would also cost the M1 mask. The loop change Q1 needed 50 spares on 114 nets, and its routing did not
+converge. Expect to check and clean each fix by hand before you take it, and keep changes on the arbitration
+loop small.
+
+The stage does not repair timing. A fix that misses timing is written all the same, and its report
+(``build/metal_eco/NAME/report.rst``) names the miss; a repair could use only free spare buffers and inverters and
+rerouting. Each fix has a
+sign-off configuration of its own, with ``[frozen]`` holding the base layers, ports, pins, pin order, outline
+and the layers V4 to M7 against the released layout.
+
 Hand-off views
 --------------
 

@@ -11,7 +11,7 @@ try:
 except ImportError:
     kdb = None
 
-ALLOWED = "M1 V1 M2 V2 M3 V3 M4"
+ALLOWED = "V1 M2 V2 M3 V3 M4"
 ROUTING = re.compile(r"[MV]\d+$")
 ORIENTATIONS = ["R0", "R90", "R180", "R270", "M0", "M45", "M90", "M135"]
 SHOWN = 10

@@ -141,7 +141,7 @@ def main():
                            for rule, sources, x1, y1, x2, y2, layer in faults]))
         misses.append(f"routing: {len(faults)} router violations or rule markers on changed nets")
     text += ["", "Layers changed", "--------------", ""]
-    text.append(f"The GDS comparison (scripts/gds_layer_diff.py, allowed M1 V1 M2 V2 M3 V3 M4) finds shapes changed "
+    text.append(f"The GDS comparison (scripts/gds_layer_diff.py, allowed V1 M2 V2 M3 V3 M4) finds shapes changed "
                 f"on: {changed_layers.group(1)}. No cell moved.")
     text += ["", "Timing", "------", ""]
     text.append("Worst slack in ps from the start layout to the ECO layout, and the worst path through a changed net, "
