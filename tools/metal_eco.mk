@@ -224,7 +224,7 @@ $(METAL_ECO_GDS): $(METAL_ECO_DEF)
 	@$(call metal_eco_clock,gds_end)
 
 # Layers on which a shape changed, from the project's GDS comparison
-METAL_ECO_ALLOWED = M1 V1 M2 V2 M3 V3 M4
+METAL_ECO_ALLOWED = V1 M2 V2 M3 V3 M4
 
 metal-eco-compare: $(METAL_ECO_WORK)/gds_diff.log
 
