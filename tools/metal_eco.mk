@@ -224,6 +224,8 @@ $(METAL_ECO_GDS): $(METAL_ECO_DEF)
 	@$(call metal_eco_clock,gds_end)
 
 # Layers on which a shape changed, from the project's GDS comparison
+# A comparison that ran and found a shape outside the allowed layers is a miss, which the report names; one that
+# could not run stops the stage.
 METAL_ECO_ALLOWED = V1 M2 V2 M3 V3 M4
 
 metal-eco-compare: $(METAL_ECO_WORK)/gds_diff.log
@@ -232,7 +234,8 @@ $(METAL_ECO_WORK)/gds_diff.log: $(METAL_ECO_GDS) $(METAL_ECO_START)/stamp
 	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,compare_start)
 	@test -f scripts/gds_layer_diff.py || { echo "metal-eco-compare: scripts/gds_layer_diff.py is missing"; exit 1; }
 	$(PYTHON_EXE) scripts/gds_layer_diff.py $(METAL_ECO_START)/6_final.gds $(METAL_ECO_GDS) \
-		--layer-map $(PLATFORM_COPY)/KLayout/asap7.lyt --allowed "$(METAL_ECO_ALLOWED)" > $@.part 2>&1; status=$$?; cat $@.part; test $$status -eq 0 || exit $$status
+		--layer-map $(PLATFORM_COPY)/KLayout/asap7.lyt --allowed "$(METAL_ECO_ALLOWED)" > $@.part 2>&1; status=$$?; \
+		grep "changed layers\|PASS\|FAIL\|ERROR" $@.part; test $$status -le 1 || exit $$status
 	mv $@.part $@
 	@$(call metal_eco_clock,compare_end)
 
@@ -270,6 +273,7 @@ $(METAL_ECO_WORK)/timing/stamp: $(METAL_ECO_DEF) $(METAL_ECO_START)/timing/stamp
 	@$(call metal_eco_clock,timing_end)
 
 # Proof of the patched netlist against the changed RTL, with the equivalence check's reading of the RTL and its job
+# A proof that finds a difference is a miss, which the report names; one that ends without an answer stops the stage.
 # The unused spares come off the copy of the netlist: their outputs drive nothing, and the spare flops' data is tied,
 # so they hold no state that the functional mode can see.
 METAL_ECO_EQUIV = $(METAL_ECO_WORK)/equiv
@@ -285,7 +289,8 @@ $(METAL_ECO_EQUIV)/stamp: $(METAL_ECO_NETLIST) $(METAL_ECO_WORK)/sources.stamp t
 	$(PYTHON) scripts/metal_eco_netlist_copy.py --netlist $(METAL_ECO_NETLIST) --edits $(METAL_ECO_EDITS) \
 		--out $(METAL_ECO_EQUIV)/in/placed.v
 	$(call equiv_job,tools/eqcheck_placed.yaml.in,$(METAL_ECO_EQUIV)/job.yaml,$(EQUIV_CELL_LIBS))
-	$(call equiv_run,$(METAL_ECO_EQUIV),0,Verdict: EQUIVALENT)
+	$(call equiv_run,$(METAL_ECO_EQUIV),0,Verdict: EQUIVALENT) || grep -q "Verdict: .* (exit 1)" \
+		$(METAL_ECO_EQUIV)/run.log
 	touch $@
 	@$(call metal_eco_clock,equivalence_end)
 
@@ -299,5 +304,7 @@ $(METAL_ECO_REPORT): $(METAL_ECO_WORK)/timing/stamp $(METAL_ECO_WORK)/gds_diff.l
 	$(PYTHON) scripts/metal_eco_report.py --change $(ECO_CHANGE) --work $(METAL_ECO_WORK) \
 		--start-timing $(METAL_ECO_START)/timing --corners $(METAL_ECO_CORNERS) --modes $(METAL_ECO_MODES) --out $@
 
+# The stage ends with an error where its report names a miss, after the result and the report are written
 metal-eco: $(METAL_ECO_REPORT)
 	@cat $(METAL_ECO_REPORT)
+	@! grep -q "^The ECO layout misses" $(METAL_ECO_REPORT) || { echo "metal-eco: $(ECO_CHANGE) misses a target"; exit 1; }
