@@ -14,6 +14,8 @@ from metal_eco_netlist import (MASK, PATTERNS, Library, Netlist, NetlistError, S
 
 # A net whose signature has fewer ones or zeros than this is not trusted as a cut point
 RARE = 48
+# Nor a new function that takes either value on fewer of the patterns where the sinks care
+BALANCE = 32
 SPARE_PREFIX = "spare_"
 CLOCK_PORTS = ("clk_core", "hclk")
 
@@ -25,6 +27,12 @@ def log(text):
 def fail(text):
     print(f"metal_eco_plan: FAIL: {text}", flush=True)
     sys.exit(1)
+
+
+def balanced(value, care):
+    """Whether a net takes both values often enough where the sinks care, so that its agreement is no accident of a
+    net that is nearly constant."""
+    return ones(value & care) >= BALANCE and ones(~value & care & MASK) >= BALANCE
 
 
 def sink_pins(netlist, instance):
@@ -400,14 +408,19 @@ class Planner:
             if driver != "<port>" and driver.startswith(SPARE_PREFIX):
                 continue
             start_values[start_net] = self.start_value(start_net)
-        for start_net, value in start_values.items():
-            if value & need_zero == 0 and ~value & need_one == 0:
+        # A start net that agrees on a small care set can agree by chance, so it is taken only where the sinks care
+        # on many patterns; a target net carries the changed function itself.
+        trusted = ones(need_zero | need_one) >= self.args.least_start_care
+        for start_net, value in start_values.items() if trusted else ():
+            if value & need_zero == 0 and ~value & need_one == 0 and balanced(value, need_zero | need_one):
                 return 1, ("start", start_net)
         index = self.index(excluded)
 
         def cheapest(zero, one, limit):
             """The start net or target cone that is 0 on zero and 1 on one, with its new cells."""
-            for start_net, value in start_values.items():
+            for start_net, value in start_values.items() if ones(zero | one) >= self.args.least_start_care else ():
+                if not balanced(value, zero | one):
+                    continue
                 if value & zero == 0 and ~value & one == 0:
                     return 0, ("start", start_net, False)
                 if ~value & zero & MASK == 0 and value & one == 0:
@@ -417,7 +430,7 @@ class Planner:
                 if target_net.startswith(("1'b", "1'h")):
                     continue
                 value = self.target.value(target_net)
-                if value & zero or ~value & one & MASK:
+                if value & zero or ~value & one & MASK or not balanced(value, zero | one):
                     continue
                 size = self.cone_size(target_net, index, limit=found[0] if found else limit)
                 if size is not None and (found is None or size < found[0]):
@@ -729,6 +742,8 @@ def main():
     parser.add_argument("--search-seconds", type=float, default=300, help="time of each round's search")
     parser.add_argument("--max-cells", type=int, default=40, help="largest new cone that a round accepts")
     parser.add_argument("--max-copies", type=int, default=8, help="most copies of one start net that a round redrives")
+    parser.add_argument("--least-start-care", type=int, default=1024,
+                        help="fewest patterns of a care set on which a start net may stand for a new function")
     parser.add_argument("--least-care", type=int, default=16,
                         help="fewest patterns on which a class's own value must decide its sinks")
     args = parser.parse_args()

@@ -9,7 +9,7 @@ import sys
 from collections import Counter
 
 
-STEPS = ("synthesis", "plan", "map", "assign", "patch", "route", "timing", "gds", "compare", "equivalence")
+STEPS = ("synthesis", "plan", "map", "assign", "precheck", "patch", "route", "timing", "gds", "compare", "equivalence")
 
 
 def plural(count, word, words=None):
@@ -81,7 +81,7 @@ def main():
     if not changed_layers or not allowed_layers or not gds_verdict:
         raise SystemExit("metal_eco_report: FAIL: the GDS comparison has no verdict")
     with open(os.path.join(work, "equiv", "run.log")) as handle:
-        verdict = re.search(r"Verdict: ([A-Z ]+?) \(exit", handle.read())
+        verdict = re.search(r"Verdict: ([A-Z -]+?) \(exit", handle.read())
     before = read_timing(args.start_timing, args.modes, args.corners)
     after = read_timing(os.path.join(work, "timing"), args.modes, args.corners)
 

@@ -121,6 +121,11 @@ CASES = [
                                               "--check", "tests/cases/metal_eco_m5_longer.def",
                                               "--report", f"{CASES_LOG}/metal_eco_m5_longer.json"],
      1, "long_net: a path above M4 added: M5 ( 1200 1140 ) ( * 5200 )"),
+    ("metal-only ECO edits made on another layout", ["python3", "scripts/metal_eco_netlist_patch.py",
+                                                     "--netlist", "tests/cases/metal_eco_netlist.v",
+                                                     "--edits", "tests/cases/metal_eco_edits_stale.json",
+                                                     "--out", f"{CASES_LOG}/metal_eco_netlist_patched.v"],
+     1, "spare_c000_nand2_0/A is on spare_c000_lo, the edits say spare_c001_lo"),
 ]
 
 
