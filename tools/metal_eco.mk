@@ -21,7 +21,8 @@ METAL_ECO_START ?= $(METAL_ECO)/start
 METAL_ECO_START_DEF = $(METAL_ECO_START)/tlp_order_final.def
 METAL_ECO_START_NETLIST = $(METAL_ECO_START)/6_final.v
 
-.PHONY: metal-eco metal-eco-start metal-eco-sources metal-eco-synth metal-eco-plan metal-eco-patch metal-eco-route \
+.PHONY: metal-eco metal-eco-start metal-eco-sources metal-eco-synth metal-eco-plan metal-eco-precheck metal-eco-patch \
+	metal-eco-route \
 	metal-eco-gds metal-eco-timing metal-eco-equivalence metal-eco-compare metal-eco-report
 
 metal-eco-start: $(METAL_ECO_START)/stamp
@@ -115,6 +116,29 @@ $(METAL_ECO_EDITS): $(METAL_ECO_PLAN)/mapped.v $(METAL_ECO_START_DEF) scripts/me
 		cat $(METAL_ECO_WORK)/assign.log; exit $$status
 	@$(call metal_eco_clock,assign_end)
 
+# Proof of the plan on the routed netlist, before any wire is touched
+# The plan's cut points rest on random values, so the connection changes are applied to the routed netlist and proved
+# equal to the changed RTL first; a plan that the proof refuses stops the stage here.
+METAL_ECO_PRECHECK = $(METAL_ECO_WORK)/precheck
+
+metal-eco-precheck: $(METAL_ECO_PRECHECK)/stamp
+
+$(METAL_ECO_PRECHECK)/stamp: $(METAL_ECO_EDITS) $(METAL_ECO_START_NETLIST) $(METAL_ECO_WORK)/sources.stamp \
+		scripts/metal_eco_netlist_patch.py scripts/metal_eco_netlist_copy.py tools/eqcheck_placed.yaml.in
+	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,precheck_start)
+	rm -rf $(METAL_ECO_PRECHECK)
+	mkdir -p $(METAL_ECO_PRECHECK)/in
+	$(PYTHON) scripts/metal_eco_netlist_patch.py --netlist $(METAL_ECO_START_NETLIST) --edits $(METAL_ECO_EDITS) \
+		--out $(METAL_ECO_PRECHECK)/patched.v
+	$(call equiv_read,$(METAL_ECO_RTL),$(METAL_ECO_PRECHECK)/in/reference.v,delete -port tlp_order/scan_out;,)
+	$(PYTHON) scripts/metal_eco_netlist_copy.py --netlist $(METAL_ECO_PRECHECK)/patched.v --edits $(METAL_ECO_EDITS) \
+		--out $(METAL_ECO_PRECHECK)/in/placed.v
+	$(call equiv_job,tools/eqcheck_placed.yaml.in,$(METAL_ECO_PRECHECK)/job.yaml,$(EQUIV_CELL_LIBS))
+	$(call equiv_run,$(METAL_ECO_PRECHECK),0,Verdict: EQUIVALENT) \
+		|| { echo "metal-eco: the plan of $(ECO_CHANGE) is not proved equal to the changed RTL"; exit 1; }
+	touch $@
+	@$(call metal_eco_clock,precheck_end)
+
 # Patched DEF with the wiring cut at pins that leave a net, and the branches that the router must add
 METAL_ECO_LAYOUT = $(METAL_ECO_WORK)/layout
 
@@ -124,7 +148,8 @@ metal_eco_patch = openroad -python -exit scripts/metal_eco_patch.py --lef $(META
 	--edits $(METAL_ECO_EDITS) --out $(METAL_ECO_LAYOUT)/patched.def --request $(METAL_ECO_LAYOUT)/request.tcl \
 	--summary $(METAL_ECO_LAYOUT)/summary.json --retry-state $(METAL_ECO_LAYOUT)/attempts.json
 
-$(METAL_ECO_LAYOUT)/patched.def: $(METAL_ECO_EDITS) scripts/metal_eco_patch.py scripts/metal_eco_def.py
+$(METAL_ECO_LAYOUT)/patched.def: $(METAL_ECO_EDITS) $(METAL_ECO_PRECHECK)/stamp scripts/metal_eco_patch.py \
+		scripts/metal_eco_def.py
 	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,patch_start)
 	mkdir -p $(METAL_ECO_LAYOUT)
 	rm -f $(METAL_ECO_LAYOUT)/attempts.json
