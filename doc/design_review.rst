@@ -452,9 +452,11 @@ release was built.
      - Run 37
    * - 2.1, restructured loop change
      - Synthesis of Q1's RTL restructures the arbitration cones around the new term, so matching it on
-       metal takes 50 spares on 114 nets, whose routing on M2 to M4 beside the arbiter did not converge.
+       metal took 50 spares on 114 nets, whose routing did not converge, and cut nets chosen on random
+       patterns gave a result that the equivalence check refused.
      - high
-     - None yet: a plan that keeps the released netlist's structure and adds only the new term is open.
+     - The stage proves a plan on the routed netlist before any wiring (``make metal-eco-precheck``). A
+       plan that keeps the released netlist's structure and adds only the new term is open.
      - Run 37
    * - 2.1, hook frame
      - The spare script and the chain stitching ran in one frame of the flow's hook, and the stitching

@@ -275,11 +275,11 @@ Before you take the result, the stage checks that:
 - setup and hold slack at SS, TT and FF in the functional and shift modes, before and after.
 
 The qualification of the stage on release 2.1's layout (Run 37) showed its limits. The sticky status bit Q2
-took 17 spares, changed 48 nets and kept setup and hold at every corner, and sign-off found V4 to M7 and every
+took 16 spares, changed 48 nets and kept setup and hold at every corner, and sign-off found V4 to M7 and every
 cell unchanged and the netlist equal to the changed RTL; but three rule markers stayed on the new branches,
 one spare input missed its slew limit, and the router's pin access changed M1 in eight places, so that fix
-would also cost the M1 mask. The loop change Q1 needed 50 spares on 114 nets, and its routing did not
-converge. Expect to check and clean each fix by hand before you take it, and keep changes on the arbitration
+would also cost the M1 mask. The loop change Q1 needed 50 spares on 114 nets in its first plan, whose
+result was not equal to the changed RTL, and stricter plans failed the proof or ran out of spares. Expect to check and clean each fix by hand before you take it, and keep changes on the arbitration
 loop small.
 
 The stage does not repair timing. A fix that misses timing is written all the same, and its report

@@ -12,7 +12,7 @@ Q2: a sticky ERROR bit for a starved scoreboard group
 -----------------------------------------------------
 
 The plan found one start net whose function changed and one new register (``u_core_regs.error[3]``), and
-proved every patched sink equal to the target on random values. The change took 17 spares: 5 NAND2, 5 OAI21,
+proved every patched sink equal to the target on random values. The change took 16 spares: 5 NAND2, 5 OAI21,
 3 INV, 1 NOR2, 1 AOI21 and one clk_core spare flop (``spare_c081_flop_0``), whose QN keeps feeding its chain
 neighbour. 48 nets changed, 43 of them with a new branch and none a clock net; the new wire is 202.6 um on
 M2, 457.8 um on M3 and 174.4 um on M4, with 90, 550 and 238 vias of V1, V2 and V3. The stage took 40 min 27 s,
@@ -79,15 +79,26 @@ V3 and M4 (28 s). Q2 misses three of its targets:
 Q1: one more term in a non-posted head's ido pass
 -------------------------------------------------
 
-Synthesis of the changed RTL restructured the arbitration cones around the new term, so the plan needed five
-changed nets and 50 spare gates (11 NAND2, 11 OAI21, 7 INV, 6 NOR2, 5 XOR2, 4 AOI21, 3 AOI22, 3 BUF) to match
-it, and 114 nets changed, 46 of them new (plan 1,028 s). Routing them on M2 to M4 beside the arbiter, with
-every other wire held, did not converge: the three attempts left 46, 25 and 29 router violations and 83, 47
-and 59 rule markers on the changed nets, shorts among them. Q1 was therefore not judged by sign-off, and
-setup at SS on the loop after the change is not known. Q1 stays open. What limits it is the routing of a
-change that the synthesized netlist spreads over five cones in the most crowded part of the channel; a plan
-that keeps the released netlist's structure and adds only the new term (one NOR2 on each of the four ordering
-checks) would change about eight nets.
+Synthesis of the changed RTL restructured the arbitration cones around the new term, and three plans were
+tried:
+
+1. Existing nets accepted where they agreed with the new function on the plan's random patterns: five nets
+   took a new driver, 50 spares (11 NAND2, 11 OAI21, 7 INV, 6 NOR2, 5 XOR2, 4 AOI21, 3 AOI22, 3 BUF) and 114
+   changed nets, 46 of them new (plan 1,028 s). Routing on M2 to M4 left 23 router violations and 48 rule
+   markers at best, setup at func SS read -1.32 ns with 1,522 failing endpoints, and the equivalence check
+   found the result NOT EQUIVALENT to the changed RTL (16 points): nets that agreed on random patterns did not
+   agree always.
+2. Existing nets accepted only on a large care set: the plan still failed the proof, and the stage's new
+   check, which proves a plan on the routed netlist before any wiring (``make metal-eco-precheck``), stopped
+   it in about 10 s.
+3. Existing nets accepted only where they take both values often on that care set: three nets could take a
+   new driver, and 502 register inputs had to be copied, 6,224 spare cells; the assignment stopped with no
+   free AOI22 left.
+
+Q1 was therefore not judged by sign-off, and it stays open as a miss. What limits it is the plan: matching a
+restructured synthesis of the loop's cones on metal needs either a proof-based choice of cut nets or a plan
+that keeps the released netlist's structure and adds only the new term (one gate on each of the four ordering
+checks, about eight nets). ``build/metal_eco/q1`` holds files of the first and third plans.
 
 Directed tests at gate level
 ----------------------------
