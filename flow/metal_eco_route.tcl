@@ -85,6 +85,30 @@ foreach net [$block getNets] {
 }
 puts "metal_eco_route: $held nets held as special wiring"
 
+# Keep the router off places where an earlier attempt left a rule marker against held wiring
+# The router does not hold a new branch to every rule against special wiring (corner spacing among them), so the
+# rule check of the spliced layout finds such a marker, and the next attempt routes around its box on its layer.
+set blocked 0
+if {[info exists ::env(ECO_BLOCKED)] && [file exists $::env(ECO_BLOCKED)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $::env(ECO_BLOCKED)]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] != 5} {
+            continue
+        }
+        lassign $line name x1 y1 x2 y2
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL"} {
+            error "metal_eco_route: layer $name of a blocked box is missing"
+        }
+        odb::dbObstruction_create $block $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        incr blocked
+    }
+    close $file
+}
+puts "metal_eco_route: $blocked boxes blocked where earlier attempts left rule markers"
+
 # Route the branches on M2 to M4
 set_routing_layers -signal M2-M4
 set_global_routing_layer_adjustment M2-M4 0.25

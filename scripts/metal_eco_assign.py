@@ -269,6 +269,67 @@ class Assigner:
             spare = register_spare[register["key"]]
             self.connect(spare, "D", self.start.pins[spare]["D"], self.root_net(register, net_of, register_spare))
         self.spare_of = spare_of
+        self.buffer_long_branches(free)
+
+    def pin_place(self, instance, pin):
+        key = "<port>/" + pin if instance == "<port>" else instance
+        if key not in self.places:
+            fail(f"{key} has no place")
+        return self.places[key]
+
+    # A spare buffer ahead of each long new branch
+    # A new branch adds its wire to the load of the net's driver, which may be a cell of the smallest drive, and the
+    # stage cannot resize a cell. Where new sink pins lie farther than the bound from every pin that the net keeps
+    # (its driver and the sinks that stay, or a new net's driver), the nearest free spare buffer to the closest
+    # kept pin takes them, so that the driver sees only the short wire to the buffer.
+    def buffer_long_branches(self, free):
+        bound = self.args.buffer_distance * self.units
+        joined = defaultdict(list)
+        for item in self.connections:
+            if item["to"] and self.library.direction(self.start.cells[item["instance"]], item["pin"]) != "output":
+                joined[item["to"]].append(item)
+        leaving = {(item["instance"], item["pin"]) for item in self.connections if item["from"]}
+        drivers = {item["to"]: (item["instance"], item["pin"]) for item in self.connections
+                   if item["to"] and self.library.direction(self.start.cells[item["instance"]], item["pin"]) == "output"}
+        for net, items in sorted(joined.items()):
+            anchors = []
+            if net in drivers:
+                anchors.append(self.pin_place(*drivers[net]))
+            elif net in self.start.driver:
+                anchors.append(self.pin_place(*self.start.driver[net]))
+                anchors += [self.pin_place(instance, pin) for instance, pin in self.start.loads.get(net, [])
+                            if (instance, pin) not in leaving]
+            if not anchors:
+                fail(f"net {net} has neither a driver nor a kept pin")
+
+            def reach(item):
+                place = self.pin_place(item["instance"], item["pin"])
+                return min(abs(place[0] - x) + abs(place[1] - y) for x, y in anchors)
+            far = [item for item in items if reach(item) > bound]
+            if not far:
+                continue
+            centre = (sum(self.pin_place(item["instance"], item["pin"])[0] for item in far) // len(far),
+                      sum(self.pin_place(item["instance"], item["pin"])[1] for item in far) // len(far))
+            anchor = min(anchors, key=lambda place: abs(place[0] - centre[0]) + abs(place[1] - centre[1]))
+            if not free.get("buf"):
+                fail(f"no free spare buffer is left for the long branch of {net}")
+            spare = self.nearest(free["buf"], anchor)
+            free["buf"].remove(spare)
+            self.taken.append((spare, "buf"))
+            branch = f"{self.prefix}n{len(self.new_nets)}"
+            self.new_nets.append(branch)
+            master = self.start.cells[spare]
+            inputs = self.library.inputs(master)
+            outputs = [pin for pin in self.library.cells[master] if self.library.direction(master, pin) == "output"]
+            if len(inputs) != 1 or len(outputs) != 1:
+                fail(f"spare buffer {spare} ({master}) has not one input and one output")
+            self.connect(spare, inputs[0], self.start.pins[spare].get(inputs[0]), net)
+            self.connect(spare, outputs[0], self.start.pins[spare].get(outputs[0]), branch)
+            for item in far:
+                item["to"] = branch
+            distance = max(reach(item) for item in far) / self.units
+            log(f"{net}: {len(far)} new sink pins lie up to {distance:.1f} um from its kept pins; {spare} drives them "
+                f"on {branch}")
 
     def root_net(self, item, net_of, register_spare):
         if "output" in item:
@@ -315,6 +376,8 @@ def main():
     parser.add_argument("--prefix", default="eco_", help="name prefix of new nets")
     parser.add_argument("--cluster-penalty", type=float, default=3.0,
                         help="um that each spare already taken in a cluster adds to its distance")
+    parser.add_argument("--buffer-distance", type=float, default=40.0,
+                        help="um from a net's kept pins beyond which new sink pins take a spare buffer")
     parser.add_argument("--out", required=True, help="connection changes (JSON)")
     args = parser.parse_args()
     try:

@@ -32,6 +32,10 @@ def main():
     parser.add_argument("--boxes", required=True, help="the boxes that were checked")
     parser.add_argument("--splice", required=True, help="figures of the splice, which list the changed nets")
     parser.add_argument("--out", required=True, help="the markers that touch a changed net")
+    parser.add_argument("--blocked", help="file to which each kept marker's box, widened by the margin, is added "
+                                          "as 'layer x1 y1 x2 y2' in um, for the next routing attempt")
+    parser.add_argument("--margin", type=float, default=0.02, help="um by which a blocked box is widened")
+    parser.add_argument("--extra", help="a report of markers on changed nets from another check, taken as they are")
     args = parser.parse_args()
 
     with open(args.splice) as handle:
@@ -56,10 +60,17 @@ def main():
         if all(any(rule == other[0] and layer == other[1] and nets == other[2] and overlap(box, other[3])
                    for other in by_tile[tile]) for tile in others):
             kept.append((rule, layer, nets, box, sources))
+    if args.extra:
+        kept += read_markers(args.extra)
     with open(args.out, "w") as handle:
         for rule, layer, nets, box, sources in kept:
             handle.write(f"violation type: {rule}\n\tsrcs: {sources}\n\tbbox = ({box[0]:.4f}, {box[1]:.4f}) - "
                          f"({box[2]:.4f}, {box[3]:.4f}) on Layer {layer}\n")
+    if args.blocked:
+        with open(args.blocked, "a") as handle:
+            for rule, layer, nets, box, _ in kept:
+                handle.write(f"{layer} {box[0] - args.margin:.4f} {box[1] - args.margin:.4f} "
+                             f"{box[2] + args.margin:.4f} {box[3] + args.margin:.4f}\n")
     print(f"metal_eco_markers: {len(by_tile[first])} markers in {count} boxes, {len(kept)} of them on changed nets "
           f"at every tile size")
     for rule, layer, nets, box, _ in kept[:10]:

@@ -175,17 +175,22 @@ def prune(geometry, kept, removed, pins):
                 if any(layer == pin_layer and touches(box, pin_box) for layer, box in shapes[id(words)])}
 
     def island(words, among):
-        """A via whose M2 cover touches no M2 wire, patch or pin: the cut took its M2 wire and left too little."""
-        covers = [box for layer, box in shapes[id(words)] if layer == "M2"]
-        if not covers or not any(word.startswith("VIA") or word.startswith("via") for word in words[1:]):
+        """A via with a cover on M2, M3 or M4 that touches no wire, patch, other via or pin of its layer: the cut
+        took the wire on that side and left a cover below the minimum area."""
+        if not any(word.startswith("VIA") or word.startswith("via") for word in words[1:]):
             return False
-        for other in among:
-            if other is words or not ("RECT" in other or len(other) > 3 and other[1] == "(" and "(" in other[5:]):
+        for cover_layer in ("M2", "M3", "M4"):
+            covers = [box for layer, box in shapes[id(words)] if layer == cover_layer]
+            if not covers:
                 continue
-            if any(layer == "M2" and touches(box, cover) for layer, box in shapes[id(other)] for cover in covers):
-                return False
-        return not any(pin_layer == "M2" and touches(pin_box, cover) for _, (pin_layer, pin_box) in pin_shapes
-                       for cover in covers)
+            joined = any(layer == cover_layer and touches(box, cover)
+                         for other in among if other is not words
+                         for layer, box in shapes[id(other)] for cover in covers)
+            joined = joined or any(pin_layer == cover_layer and touches(pin_box, cover)
+                                   for _, (pin_layer, pin_box) in pin_shapes for cover in covers)
+            if not joined:
+                return True
+        return False
 
     alive = list(kept)
     pruned = set()
@@ -209,6 +214,80 @@ def prune(geometry, kept, removed, pins):
             if not {layer for layer, _ in shapes[id(words)]} - set(CUT_LAYERS):
                 pruned.add(id(words))
     return pruned
+
+
+def widen_pads(geometry, alive, removed, reach):
+    """Wire pieces that bring a cut net's via-only pads on M2 to M4 back to the layer's minimum area.
+
+    Where a cut leaves a stack of vias whose covers on a layer touch no wire of that layer, the pad is below the
+    minimum area. It takes back a short piece of the wire that the cut removed there, which the routed layout held
+    without fault, from the via along that wire; a piece that would reach into the cleared room about a leaving pin
+    is not taken, and the pad is named. Returns the new paths and the pads left short."""
+    dbu = geometry.block.getDbUnitsPerMicron()
+
+    def elements(words):
+        return path_elements(words, geometry.via_layers)[1]
+
+    added = []
+    short = []
+    for words in alive:
+        vias = [element for element in elements(words) if element[0] == "via"]
+        if len(vias) != 1 or len(elements(words)) != 1:
+            continue
+        x, y = vias[0][2]
+        for layer in ("M2", "M3", "M4"):
+            covers = [box for name, box in geometry.shapes(vias[0]) if name == layer]
+            if not covers:
+                continue
+            touching = [(other, element, box) for other in alive + added for element in elements(other)
+                        for name, box in geometry.shapes(element)
+                        if name == layer and any(touches(box, cover) for cover in covers)]
+            if any(element[0] != "via" for _, element, _ in touching):
+                continue
+            # Only a pad that the cut made: one whose cover touched removed wiring of its layer
+            if not any(name == layer and touches(box, cover) for other in removed for element in elements(other)
+                       for name, box in geometry.shapes(element) for cover in covers):
+                continue
+            boxes = [box for _, _, box in touching]
+            area = ((max(box[2] for box in boxes) - min(box[0] for box in boxes))
+                    * (max(box[3] for box in boxes) - min(box[1] for box in boxes)))
+            minimum = geometry.tech.findLayer(layer).getArea() * dbu * dbu
+            if area >= minimum:
+                continue
+            width = geometry.widths[layer]
+            need = int(minimum // width) + 1
+            piece = None
+            for other in removed:
+                for element in elements(other):
+                    if element[0] != "segment" or element[1] != layer:
+                        continue
+                    (x1, y1, _), (x2, y2, _) = element[2], element[3]
+                    on_wire = (x1 == x2 == x and min(y1, y2) <= y <= max(y1, y2)) or \
+                        (y1 == y2 == y and min(x1, x2) <= x <= max(x1, x2))
+                    if not on_wire:
+                        continue
+                    for far in ((x1, y1), (x2, y2)):
+                        length = abs(far[0] - x) + abs(far[1] - y)
+                        if length == 0:
+                            continue
+                        step = min(length, need)
+                        end = (x + (step if far[0] > x else -step if far[0] < x else 0),
+                               y + (step if far[1] > y else -step if far[1] < y else 0))
+                        words_new = [layer, "(", str(x), str(y), ")", "(", str(end[0]), str(end[1]), ")"]
+                        new_box = geometry.shapes(elements(words_new)[0])[0][1]
+                        if any(name == layer and touches(new_box, box) for name, box in reach):
+                            continue
+                        piece = words_new
+                        break
+                    if piece:
+                        break
+                if piece:
+                    break
+            if piece:
+                added.append(piece)
+            else:
+                short.append((layer, x / dbu, y / dbu))
+    return added, short
 
 
 def main():
@@ -306,6 +385,14 @@ def main():
         pruned = prune(geometry, kept, removed, net.pins)
         net.paths = [words for words in kept if id(words) not in pruned]
         removed += [words for words in kept if id(words) in pruned]
+        clear = reach if TIE_NET.match(name) else [(layer, box) for layer, box in pin_shapes] + \
+            [("M2", box) for _, box in pin_shapes]
+        pieces, short = widen_pads(geometry, net.paths, removed, clear)
+        net.paths += pieces
+        for layer, x, y in short:
+            log(f"{name}: a pad of vias on {layer} at {x:.3f} {y:.3f} um stays below the minimum area")
+        if pieces:
+            log(f"{name}: {len(pieces)} pads of vias widened to the minimum area with wire that the cut removed")
         summary["nets"].setdefault(name, {})["cut"] = [" ".join(words) for words in removed]
         log(f"{name}: {len(pins)} pins leave, {len(removed) - len(pruned)} wiring paths cut at them and "
             f"{len(pruned)} left without an end pruned")

@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--check", help="an ECO result to check against the start, without splicing")
     parser.add_argument("--report", required=True, help="figures of the change (JSON)")
     parser.add_argument("--boxes", help="boxes around the new and the cut wiring, for the router's rule check")
+    parser.add_argument("--pin-vias", help="new vias down to M1, as 'net via x y' in DEF units, for the check that "
+                                           "their M1 covers lie on the pins")
     args = parser.parse_args()
 
     start = Def(args.start)
@@ -136,6 +138,7 @@ def main():
         added = defaultdict(float)
         via_count = Counter()
         used_vias = set()
+        pin_vias = []
         for name, branch_name in sorted(summary["routed_nets"].items()):
             if branch_name not in routed.statements:
                 failures.append(f"the routing session has no branch {branch_name} of {name}")
@@ -156,6 +159,8 @@ def main():
                     elif element[0] == "via":
                         via_count[element[1]] += 1
                         used_vias.add(element[1])
+                        if "M1" in technology.span(element[1]):
+                            pin_vias.append((name, element[1], element[2][0], element[2][1]))
             net.paths += branch.paths
             boxes += [path_box(technology, words) for words in branch.paths]
             if net.kind != "ROUTED":
@@ -176,6 +181,10 @@ def main():
                       vias=kept_vias if len(kept_vias) != len(known) else None)
         result_path = args.out
         log(f"spliced the branches of {len(summary['routed_nets'])} nets into {args.out}")
+        if args.pin_vias:
+            with open(args.pin_vias, "w") as handle:
+                for name, via, x, y in pin_vias:
+                    handle.write(f"{name} {via} {x} {y}\n")
         if args.boxes:
             with open(args.boxes, "w") as handle:
                 for box in merged(boxes, CHECK_MARGIN):

@@ -20,6 +20,14 @@ def gds_diff(name):
             "--layer-map", LAYER_MAP]
 
 
+def pin_vias(name):
+    lefs = [os.path.join(FLOW_HOME, "platforms/asap7/lef", name) for name in
+            ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+    return ["openroad", "-python", "-exit", "scripts/metal_eco_pin_vias.py", "--lef"] + lefs + \
+        ["--def", "tests/cases/metal_eco_start.def", "--vias", f"tests/cases/metal_eco_pin_via_{name}.txt",
+         "--out", f"{CASES_LOG}/metal_eco_pin_via_{name}.rpt"]
+
+
 def spare_cells(name):
     return ["openroad", "-python", "-exit", "scripts/spare_cells.py", "--def", f"tests/cases/spare_cells_{name}.def",
             "--config", "flow/config.mk"]
@@ -121,6 +129,15 @@ CASES = [
                                               "--check", "tests/cases/metal_eco_m5_longer.def",
                                               "--report", f"{CASES_LOG}/metal_eco_m5_longer.json"],
      1, "long_net: a path above M4 added: M5 ( 1200 1140 ) ( * 5200 )"),
+    ("metal-only ECO via in a pin's middle", pin_vias("on"),
+     0, "1 new vias down to M1, 0 of them with an M1 cover off the pins"),
+    ("metal-only ECO via off a pin's middle", pin_vias("off"),
+     1, "1 new vias down to M1, 1 of them with an M1 cover off the pins"),
+    ("metal-only ECO keep on an undeclared signal", ["python3", "scripts/metal_eco_keep.py",
+                                                     "--patches", "tests/cases/metal_eco_keep_undeclared.patch",
+                                                     "--before", ".", "--after", ".",
+                                                     "--names", f"{CASES_LOG}/metal_eco_keep_names.txt"],
+     1, "no declaration of order_credit in ./tests/cases/metal_eco_keep_source.sv"),
     ("metal-only ECO edits made on another layout", ["python3", "scripts/metal_eco_netlist_patch.py",
                                                      "--netlist", "tests/cases/metal_eco_netlist.v",
                                                      "--edits", "tests/cases/metal_eco_edits_stale.json",
