@@ -505,6 +505,16 @@ class Planner:
             if "op" in cell:
                 left, right = (self.ref_value(cell["inputs"][name], cache) for name in ("A", "B"))
                 cache[item] = {"and": left & right, "or": left | right, "xor": left ^ right}[cell["op"]]
+            elif "table" in cell:
+                values = [self.ref_value(ref, cache) for ref in cell["inputs"]]
+                result = 0
+                for row in range(1 << len(values)):
+                    if cell["table"] >> row & 1:
+                        term = MASK
+                        for index, value in enumerate(values):
+                            term &= value if row >> index & 1 else ~value & MASK
+                        result |= term
+                cache[item] = result
             else:
                 names = self.library.inputs(cell["master"])
                 function = self.library.evaluator(cell["master"], cell["pin"])
@@ -684,6 +694,15 @@ class Planner:
             if "op" in cell:
                 symbol = {"and": "&", "or": "|", "xor": "^"}[cell["op"]]
                 expression = f"{operand(cell['inputs']['A'])} {symbol} {operand(cell['inputs']['B'])}"
+            elif "table" in cell:
+                # A function of a few inputs by its truth table, as a sum of its rows
+                names = [operand(ref) for ref in cell["inputs"]]
+                terms = []
+                for row in range(1 << len(names)):
+                    if cell["table"] >> row & 1:
+                        terms.append("(" + " & ".join(name if row >> index & 1 else f"~{name}"
+                                                      for index, name in enumerate(names)) + ")")
+                expression = " | ".join(terms) if terms else "1'b0"
             else:
                 names = self.library.inputs(cell["master"])
                 arguments = {name: operand(cell["inputs"][name]) for name in names}
