@@ -35,6 +35,8 @@ $(METAL_ECO_START)/stamp: $(METAL_ECO_BASE_DEF)
 		$(METAL_ECO_START)/
 	cd $(METAL_ECO_START) && md5sum tlp_order_final.def 6_final.v 6_final.gds > start.md5
 	touch $@
+# The copies are dated after the stamp, so that the steps that read them see them as made by it
+	touch $(METAL_ECO_START)/tlp_order_final.def $(METAL_ECO_START)/6_final.v $(METAL_ECO_START)/6_final.gds
 
 $(METAL_ECO_START_DEF) $(METAL_ECO_START_NETLIST): $(METAL_ECO_START)/stamp ;
 
@@ -84,18 +86,52 @@ METAL_ECO_TECH_LEF = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef
 METAL_ECO_LEFS = $(METAL_ECO_TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_COPY)/lef/fakeregfile_64x64.lef $(PLATFORM_COPY)/lef/fakeregfile_32x46.lef
 
-# The changed cones, cut where the routed netlist has a net of equal value on random patterns
+# The changed cones
 METAL_ECO_PLAN = $(METAL_ECO_WORK)/plan
 
 metal-eco-plan: $(METAL_ECO_PLAN)/plan.json
 
-$(METAL_ECO_PLAN)/plan.json: $(METAL_ECO_SYNTH_NETLIST) $(METAL_ECO_START_NETLIST) scripts/metal_eco_plan.py \
-		scripts/metal_eco_netlist.py
+# Signals that the patch assigns anew, kept as nets in two more syntheses, of the RTL before and after the patch
+# A patch whose new lines hold no continuous assignment gives no kept signal, and the plan then compares the routed
+# netlist with the changed netlist on random values alone.
+METAL_ECO_KEPT = $(METAL_ECO_WORK)/kept
+METAL_ECO_SOLVER = eqcheck sat
+
+# Arguments: the copy's folder
+define metal_eco_kept_synth
+{ $(PYTHON) -c 'import json, os; print("\n".join(os.path.join("$(1)", name) for name in json.load(open("design.json"))["files"]))' > $(1)/files.txt && gatesyn tools/synth.tcl $(1)/files.txt $(1)/tlp_order.v $(1)/stages $(PLATFORM_COPY) flow/constraints/func.sdc > $(1)/synth.log 2>&1 || { tail -5 $(1)/synth.log; false; }; }
+endef
+
+$(METAL_ECO_KEPT)/stamp: $(METAL_ECO_WORK)/sources.stamp scripts/metal_eco_keep.py tools/synth.tcl
+	rm -rf $(METAL_ECO_KEPT)
+	mkdir -p $(METAL_ECO_KEPT)/before $(METAL_ECO_KEPT)/after
+	cp -r rtl $(METAL_ECO_KEPT)/before/
+	cp -r $(METAL_ECO_SRC)/rtl $(METAL_ECO_KEPT)/after/
+	$(PYTHON) scripts/metal_eco_keep.py --patches $(METAL_ECO_PATCHES) --before $(METAL_ECO_KEPT)/before \
+		--after $(METAL_ECO_KEPT)/after --names $(METAL_ECO_KEPT)/names.txt
+	if [ -s $(METAL_ECO_KEPT)/names.txt ]; then \
+		$(call metal_eco_kept_synth,$(METAL_ECO_KEPT)/before) && $(call metal_eco_kept_synth,$(METAL_ECO_KEPT)/after); \
+	fi
+	touch $@
+
+# The plan: with kept signals, their old nets in the routed netlist take the new function (scripts/metal_eco_kept_plan.py,
+# every equality proved by the solver); without, the changed cones are cut where the routed netlist has a net of
+# equal value on random values (scripts/metal_eco_plan.py)
+$(METAL_ECO_PLAN)/plan.json: $(METAL_ECO_SYNTH_NETLIST) $(METAL_ECO_START_NETLIST) $(METAL_ECO_KEPT)/stamp \
+		scripts/metal_eco_plan.py scripts/metal_eco_kept_plan.py scripts/metal_eco_sat.py scripts/metal_eco_netlist.py
 	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,plan_start)
+	rm -rf $(METAL_ECO_PLAN)
 	mkdir -p $(METAL_ECO_PLAN)
-	$(PYTHON) scripts/metal_eco_plan.py --liberty $(call metal_eco_libs,SS) --start $(METAL_ECO_START_NETLIST) \
-		--target $(METAL_ECO_SYNTH_NETLIST) --ignore-port "scan_out*" --out $(METAL_ECO_PLAN) \
-		> $(METAL_ECO_WORK)/plan.log 2>&1; status=$$?; cut -c1-240 $(METAL_ECO_WORK)/plan.log; exit $$status
+	if [ -s $(METAL_ECO_KEPT)/names.txt ]; then \
+		$(PYTHON) scripts/metal_eco_kept_plan.py --liberty $(call metal_eco_libs,SS) --start $(METAL_ECO_START_NETLIST) \
+			--target $(METAL_ECO_SYNTH_NETLIST) --kept-start $(METAL_ECO_KEPT)/before/tlp_order.v \
+			--kept-target $(METAL_ECO_KEPT)/after/tlp_order.v --kept $$(cat $(METAL_ECO_KEPT)/names.txt) \
+			--solver $(METAL_ECO_SOLVER) --work $(METAL_ECO_PLAN)/solver --ignore-port "scan_out*" --out $(METAL_ECO_PLAN); \
+	else \
+		$(PYTHON) scripts/metal_eco_plan.py --liberty $(call metal_eco_libs,SS) --start $(METAL_ECO_START_NETLIST) \
+			--target $(METAL_ECO_SYNTH_NETLIST) --ignore-port "scan_out*" --out $(METAL_ECO_PLAN); \
+	fi > $(METAL_ECO_WORK)/plan.log 2>&1; status=$$?; grep -v "takes a new driver$$" $(METAL_ECO_WORK)/plan.log | cut -c1-240; \
+		exit $$status
 	@$(call metal_eco_clock,plan_end)
 
 # The cones on the spare types alone: gatesyn maps them with every other cell barred, and proves each map
@@ -106,13 +142,17 @@ $(METAL_ECO_PLAN)/mapped.v: $(METAL_ECO_PLAN)/plan.json tools/metal_eco_map.tcl
 	@$(call metal_eco_clock,map_end)
 
 # Nearest free spare of each type, and the connections that change
+# New sink pins farther than METAL_ECO_BUFFER_DISTANCE um from every pin that their net keeps take a spare buffer:
+# in Q2's first layout a branch of 77 um on a cell of the smallest drive gave 332 ps of slew at SS against 320.
 METAL_ECO_EDITS = $(METAL_ECO_WORK)/edits.json
+METAL_ECO_BUFFER_DISTANCE = 40
 
 $(METAL_ECO_EDITS): $(METAL_ECO_PLAN)/mapped.v $(METAL_ECO_START_DEF) scripts/metal_eco_assign.py
 	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,assign_start)
 	$(PYTHON) scripts/metal_eco_assign.py --liberty $(call metal_eco_libs,SS) --start $(METAL_ECO_START_NETLIST) \
 		--def $(METAL_ECO_START_DEF) --plan $(METAL_ECO_PLAN)/plan.json --mapped $(METAL_ECO_PLAN)/mapped.v \
-		--prefix eco_$(ECO_CHANGE)_ --out $@ > $(METAL_ECO_WORK)/assign.log 2>&1; status=$$?; \
+		--prefix eco_$(ECO_CHANGE)_ --buffer-distance $(METAL_ECO_BUFFER_DISTANCE) --out $@ \
+		> $(METAL_ECO_WORK)/assign.log 2>&1; status=$$?; \
 		cat $(METAL_ECO_WORK)/assign.log; exit $$status
 	@$(call metal_eco_clock,assign_end)
 
@@ -159,6 +199,10 @@ $(METAL_ECO_LAYOUT)/patched.def: $(METAL_ECO_EDITS) $(METAL_ECO_PRECHECK)/stamp 
 
 # Branches routed in a session of their own on M2 to M4, with every other wire held, spliced into the patched DEF
 # and checked against the start and the router's rules
+# The session reads cell views whose M1 pins are cut back (scripts/metal_eco_pins.py), so that no new via's M1 cover
+# reaches past a pin along it; a via set off a pin's middle is found after the splice (scripts/metal_eco_pin_vias.py).
+# The checks read the kit's views. A rule marker or an off-pin via that an attempt leaves is blocked on its layer for
+# the next attempts, which also take another pin of the net.
 # The session runs in openroad: laypnr's router counted 91,928 violations among the held wiring and stopped after
 # 0 rounds, so it could neither repair nor judge a new branch. The router does not hold a branch to every rule
 # against held wiring (corner spacing among them), so the spliced layout is checked again with every net as it is.
@@ -166,6 +210,18 @@ $(METAL_ECO_LAYOUT)/patched.def: $(METAL_ECO_EDITS) $(METAL_ECO_PRECHECK)/stamp 
 # the fewest router violations, and then the fewest rule markers, is kept and its faults are listed in
 # route_misses.txt, which the report shows.
 METAL_ECO_ROUTE_ROUNDS = 12
+
+# Cell views for the routing session alone, with M1 pins cut back to where a new via keeps M1 as it is
+METAL_ECO_ROUTE_LEF_DIR = $(METAL_ECO)/route_lef
+METAL_ECO_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+METAL_ECO_ROUTE_LEFS = $(METAL_ECO_TECH_LEF) $(addprefix $(METAL_ECO_ROUTE_LEF_DIR)/,$(notdir $(METAL_ECO_CELL_LEFS))) \
+	$(PLATFORM_COPY)/lef/fakeregfile_64x64.lef $(PLATFORM_COPY)/lef/fakeregfile_32x46.lef
+
+$(METAL_ECO_ROUTE_LEF_DIR)/stamp: $(METAL_ECO_CELL_LEFS) $(METAL_ECO_TECH_LEF) scripts/metal_eco_pins.py
+	rm -rf $(METAL_ECO_ROUTE_LEF_DIR)
+	$(PYTHON) scripts/metal_eco_pins.py --tech-lef $(METAL_ECO_TECH_LEF) --lef $(METAL_ECO_CELL_LEFS) \
+		--out $(METAL_ECO_ROUTE_LEF_DIR)
+	touch $@
 METAL_ECO_ROUTE_ATTEMPTS = 5
 METAL_ECO_DEF = $(METAL_ECO_LAYOUT)/tlp_order_eco.def
 METAL_ECO_NETLIST = $(METAL_ECO_LAYOUT)/tlp_order_eco.v
@@ -173,9 +229,10 @@ METAL_ECO_NETLIST = $(METAL_ECO_LAYOUT)/tlp_order_eco.v
 metal-eco-route: $(METAL_ECO_DEF)
 
 $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/metal_eco_check.tcl \
-		scripts/metal_eco_splice.py scripts/metal_eco_markers.py
+		scripts/metal_eco_splice.py scripts/metal_eco_markers.py scripts/metal_eco_pin_vias.py \
+		$(METAL_ECO_ROUTE_LEF_DIR)/stamp
 	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,route_start)
-	rm -f $@ $(METAL_ECO_LAYOUT)/best.*
+	rm -f $@ $(METAL_ECO_LAYOUT)/best.* $(METAL_ECO_LAYOUT)/blocked.txt
 	best=""; \
 	for attempt in $$(seq 1 $(METAL_ECO_ROUTE_ATTEMPTS)); do \
 		if [ $$attempt -gt 1 ]; then \
@@ -183,7 +240,8 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 				|| { tail -5 $(METAL_ECO_LAYOUT)/patch_$$attempt.log; exit 1; }; \
 			grep "another attempt" $(METAL_ECO_LAYOUT)/patch_$$attempt.log | cut -c1-240; \
 		fi; \
-		ECO_LEFS="$(METAL_ECO_LEFS)" ECO_PATCHED_DEF=$< ECO_REQUEST=$(METAL_ECO_LAYOUT)/request.tcl \
+		ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$< ECO_REQUEST=$(METAL_ECO_LAYOUT)/request.tcl \
+			ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
 			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/routed.def \
 			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
 			> $(METAL_ECO_LAYOUT)/route_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/route_$$attempt.log; exit 1; }; \
@@ -191,15 +249,21 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 		$(PYTHON) scripts/metal_eco_splice.py --tech-lef $(METAL_ECO_TECH_LEF) --start $(METAL_ECO_START_DEF) \
 			--patched $< --routed $(METAL_ECO_LAYOUT)/routed.def --summary $(METAL_ECO_LAYOUT)/summary.json \
 			--edits $(METAL_ECO_EDITS) --out $@.part --report $(METAL_ECO_LAYOUT)/splice.json \
-			--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt > $(METAL_ECO_LAYOUT)/splice.log 2>&1 \
-			|| { cut -c1-240 $(METAL_ECO_LAYOUT)/splice.log; exit 1; }; \
+			--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt --pin-vias $(METAL_ECO_LAYOUT)/pin_vias.txt \
+			> $(METAL_ECO_LAYOUT)/splice.log 2>&1 || { cut -c1-240 $(METAL_ECO_LAYOUT)/splice.log; exit 1; }; \
+		openroad -python -exit scripts/metal_eco_pin_vias.py --lef $(METAL_ECO_LEFS) --def $@.part \
+			--vias $(METAL_ECO_LAYOUT)/pin_vias.txt --out $(METAL_ECO_LAYOUT)/pin_vias.rpt \
+			> $(METAL_ECO_LAYOUT)/pin_vias_$$attempt.log 2>&1; \
+		test $$? -le 1 || { tail -5 $(METAL_ECO_LAYOUT)/pin_vias_$$attempt.log; exit 1; }; \
 		rm -f $(METAL_ECO_LAYOUT)/markers.rpt.*; \
 		ECO_LEFS="$(METAL_ECO_LEFS)" ECO_DEF=$@.part ECO_BOXES=$(METAL_ECO_LAYOUT)/check_boxes.txt \
 			ECO_MARKERS=$(METAL_ECO_LAYOUT)/markers.rpt $(METAL_ECO_OPENROAD) flow/metal_eco_check.tcl \
 			> $(METAL_ECO_LAYOUT)/check_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/check_$$attempt.log; exit 1; }; \
 		$(PYTHON) scripts/metal_eco_markers.py --markers $(METAL_ECO_LAYOUT)/markers.rpt \
 			--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt --splice $(METAL_ECO_LAYOUT)/splice.json \
-			--out $(METAL_ECO_LAYOUT)/markers.rpt > $(METAL_ECO_LAYOUT)/markers_$$attempt.log; \
+			--out $(METAL_ECO_LAYOUT)/markers.rpt --blocked $(METAL_ECO_LAYOUT)/blocked.txt \
+			--extra $(METAL_ECO_LAYOUT)/pin_vias.rpt \
+			> $(METAL_ECO_LAYOUT)/markers_$$attempt.log; \
 		test $$? -le 1 || { cat $(METAL_ECO_LAYOUT)/markers_$$attempt.log; exit 1; }; \
 		markers=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/markers.rpt); \
 		cat $(METAL_ECO_LAYOUT)/route_drc.rpt $(METAL_ECO_LAYOUT)/markers.rpt > $(METAL_ECO_LAYOUT)/faults.rpt; \
