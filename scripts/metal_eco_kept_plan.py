@@ -277,6 +277,10 @@ class KeptPlanner:
         return Planner.ref_value(self, ref, cache)
 
     def start_value(self, net):
+        """A start net's value for the references of the new logic: the new value for a net that takes a new
+        driver, since the new logic reads it after the change."""
+        if net in getattr(self, "new_values", {}):
+            return self.new_values[net]
         return self.start.value(net)
 
     def run(self):
@@ -323,6 +327,9 @@ class KeptPlanner:
         log(f"{len(kept)} start nets take a new driver, {len(self.excluded)} start nets behind them are not used "
             f"as inputs")
         # Functions of three nets first; the nets that they read then serve as helpers for functions of four
+        # A net's old value is its old driver's output once the nets before it have their new values, and the other
+        # new drivers' nets may serve as inputs with their new values, where they do not lie behind the net.
+        self.kept = kept
         self.helpers = []
         waiting = []
         for start_net, (net, inverted) in sorted(kept.items()):
@@ -351,16 +358,21 @@ class KeptPlanner:
         log(f"{len(self.cells)} cells of the library, {len(self.redrives)} new drivers, {len(self.moves)} register "
             f"inputs moved; {self.prover.calls} proofs")
 
-    # A new function of at most three nets, one of them the net's old value from its old driver
+    # A new function of at most four nets, one of them the net's old value from its old driver
     # Where the change adds a term to a signal, its new value is mostly a small function of its old value and of
     # nets that its old cone already holds; that keeps the routed logic and takes a few spares. Candidates come
     # from random values and each is proved before it is taken.
     def small_function(self, start_net, inverted, net, helpers=None):
         want = self.patched.value(net) ^ (MASK if inverted else 0)
+        others = {other: item for other, item in self.kept.items() if other != start_net}
+        after = self.forced_values(others)
+        behind = self.fanout({start_net})
+        redriven = [other for other in sorted(others) if other not in behind]
         pool = self.pool(start_net) if helpers is None else \
-            [other for other in helpers if other not in self.excluded] + self.pool(start_net)[:self.args.triple_pool]
+            [other for other in helpers if other not in self.excluded] + redriven + \
+            self.pool(start_net)[:self.args.triple_pool]
         items = [("old", start_net)] + [("start", other) for other in pool]
-        values = {item: self.start.value(item[1]) for item in items}
+        values = {item: after.get(item[1], self.start.value(item[1])) for item in items}
         old = items[0]
 
         # Differences that the solver found for earlier candidates: the values of every item and of the net there
@@ -415,20 +427,33 @@ class KeptPlanner:
                     for third in limited[second_index + 1:]:
                         yield (first, limited[second_index], third)
 
+        # Each candidate is proved, and a difference that the solver finds sets its row of the table, until the
+        # table either proves or contradicts the values seen
         tried = 0
+        proved = None
         for chosen in searches():
-            table = table_of(chosen)
-            if table is None:
-                continue
-            tried += 1
-            if tried > self.args.proofs_per_point:
-                break
-            difference = self.prove_table(net, inverted, chosen, table)
-            if difference is not None:
-                point = {item: self.evaluate(self.start.netlist, item[1], difference) for item in items}
+            for _ in range((1 << len(chosen)) + 1):
+                table = table_of(chosen)
+                if table is None:
+                    break
+                tried += 1
+                if tried > self.args.proofs_per_point:
+                    break
+                difference = self.prove_table(start_net, net, inverted, chosen, table)
+                if difference is None:
+                    proved = table
+                    break
+                point = {item: self.evaluate(self.start.netlist, item[1], difference, overrides=others)
+                         for item in items}
                 point_want = self.evaluate(self.before.netlist, net, difference, patched=True) != bool(inverted)
+                row = sum(1 << index for index, item in enumerate(chosen) if point[item])
+                if bool(table >> row & 1) == point_want:
+                    fail(f"the solver's difference for {start_net} does not differ when the netlists are evaluated")
                 found.append((point, point_want))
-                continue
+            if proved is not None or tried > self.args.proofs_per_point:
+                break
+        if proved is not None:
+            table = proved
             self.old_values[start_net] = values[old]
             for kind, item in chosen:
                 if kind == "start" and item not in self.helpers:
@@ -436,7 +461,8 @@ class KeptPlanner:
             self.cells.append({"table": table, "inputs": [(kind, item) for kind, item in chosen],
                                "from": f"function of {len(chosen)} nets"})
             log(f"{start_net} ({'~' if inverted else ''}{net}) takes a new driver, a function of "
-                + ", ".join(f"{kind} {item}" for kind, item in chosen) + f" (table {table:#x}), proved")
+                + ", ".join(f"{kind} {item}" for kind, item in chosen) + f" (table {table:#x}), proved after "
+                f"{tried} proofs")
             return ("cell", len(self.cells) - 1)
         log(f"{start_net}: no function of its old value and at most {2 if helpers is None else 3} more nets is "
             f"proved, {tried} tried")
@@ -470,12 +496,17 @@ class KeptPlanner:
             unique.setdefault(canon(self.start.value(net)), net)
         return list(unique.values())[:self.args.pool]
 
-    def prove_table(self, net, inverted, chosen, table):
-        """Proof that the function of the chosen start nets, the old value among them, is the net's new value."""
+    def prove_table(self, start_net, net, inverted, chosen, table):
+        """Proof that the function of the chosen start nets, the old value among them, is the net's new value, where
+        the other nets that take new drivers hold their new values."""
         miter = Miter()
         before, after = self.before.netlist, self.after.netlist
         for changed in self.changed:
             miter.nets[(id(before), changed)] = miter.literal(after, changed)
+        for other, (other_net, other_inverted) in self.kept.items():
+            if other != start_net:
+                literal = miter.literal(before, other_net)
+                miter.nets[(id(self.start.netlist), other)] = -literal if other_inverted else literal
         wanted = miter.literal(before, net)
         wanted = -wanted if inverted else wanted
         literals = [miter.literal(self.start.netlist, item) for _, item in chosen]
@@ -486,10 +517,15 @@ class KeptPlanner:
             miter.clauses.append(clause)
         return self.prover.differ(miter, output, wanted)
 
-    def evaluate(self, netlist, net, leaves, patched=False):
+    def evaluate(self, netlist, net, leaves, patched=False, overrides=None):
         """A net's value where the leaves take the given values; with patched, the netlist before the patch reads the
-        changed signals from the netlist after it."""
+        changed signals from the netlist after it; overrides gives start nets that take the new value of a net
+        before the patch, {start net: (net, inverted)}."""
         memo = {}
+        if overrides:
+            for other, (other_net, other_inverted) in overrides.items():
+                memo[(id(self.start.netlist), other)] = \
+                    self.evaluate(self.before.netlist, other_net, leaves, patched=True) != bool(other_inverted)
 
         def leaf(current):
             if current in ("1'b0", "1'h0"):
@@ -600,9 +636,13 @@ class KeptPlanner:
     def complete(self):
         cache = {}
         forced = {}
+        self.new_values = {start_net: (~self.patched.value(net) & MASK if inverted else self.patched.value(net))
+                           for start_net, (net, inverted) in getattr(self, "kept", {}).items()}
         for item in self.redrives:
             value = self.ref_value(item["root"], cache)
             forced[item["net"]] = ~value & MASK if item["inverted"] else value
+            if item["net"] in self.new_values and forced[item["net"]] != self.new_values[item["net"]]:
+                fail(f"the new driver of {item['net']} differs from its new function on random values")
         netlist = self.start.netlist
         values = dict(forced)
         for net in self.start.simulator.order:
@@ -664,7 +704,7 @@ def main():
     parser.add_argument("--pool-depth", type=int, default=8, help="levels of the old cone searched for them")
     parser.add_argument("--triple-pool", type=int, default=40,
                         help="nets among which functions of three without the old value are tried")
-    parser.add_argument("--proofs-per-point", type=int, default=40, help="candidate functions proved at most")
+    parser.add_argument("--proofs-per-point", type=int, default=200, help="proofs of candidate functions at most")
     parser.add_argument("--out", required=True, help="folder for cones.v and plan.json")
     args = parser.parse_args()
     started = time.time()
