@@ -202,14 +202,15 @@ $(METAL_ECO_LAYOUT)/patched.def: $(METAL_ECO_EDITS) $(METAL_ECO_PRECHECK)/stamp 
 # The session reads cell views whose M1 pins are cut back (scripts/metal_eco_pins.py), so that no new via's M1 cover
 # reaches past a pin along it; a via set off a pin's middle is found after the splice (scripts/metal_eco_pin_vias.py).
 # The checks read the kit's views. A rule marker or an off-pin via that an attempt leaves is blocked on its layer for
-# the next attempts, with the same pins: on Q2, taking another pin as well moved the fault to the new pin.
+# the next attempts, with the same pins: on Q2, taking another pin as well moved a corner spacing to the new pin. A
+# branch whose via lands off a pin's middle takes another pin of its net, since the pin's own via crowds it.
 # The session runs in openroad: laypnr's router counted 91,928 violations among the held wiring and stopped after
 # 0 rounds, so it could neither repair nor judge a new branch. The router does not hold a branch to every rule
 # against held wiring (corner spacing among them), so the spliced layout is checked again with every net as it is.
 # A branch left with a router violation is routed again to another pin of its net. Where no attempt is clean, the one with
 # the fewest router violations, and then the fewest rule markers, is kept and its faults are listed in
 # route_misses.txt, which the report shows.
-METAL_ECO_ROUTE_ROUNDS = 12
+METAL_ECO_ROUTE_ROUNDS = 40
 
 # Cell views for the routing session alone, with M1 pins cut back to where a new via keeps M1 as it is
 METAL_ECO_ROUTE_LEF_DIR = $(METAL_ECO)/route_lef
@@ -236,7 +237,8 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 	best=""; \
 	for attempt in $$(seq 1 $(METAL_ECO_ROUTE_ATTEMPTS)); do \
 		if [ $$attempt -gt 1 ]; then \
-			$(metal_eco_patch) --retry $(METAL_ECO_LAYOUT)/route_drc.rpt > $(METAL_ECO_LAYOUT)/patch_$$attempt.log 2>&1 \
+			cat $(METAL_ECO_LAYOUT)/route_drc.rpt $(METAL_ECO_LAYOUT)/pin_vias.rpt > $(METAL_ECO_LAYOUT)/retry.rpt; \
+			$(metal_eco_patch) --retry $(METAL_ECO_LAYOUT)/retry.rpt > $(METAL_ECO_LAYOUT)/patch_$$attempt.log 2>&1 \
 				|| { tail -5 $(METAL_ECO_LAYOUT)/patch_$$attempt.log; exit 1; }; \
 			grep "another attempt" $(METAL_ECO_LAYOUT)/patch_$$attempt.log | cut -c1-240; \
 		fi; \
