@@ -417,7 +417,7 @@ release was built.
      - high
      - Logic spares x1 or stronger, SLVT in the east half; the qualification adds a change on the
        arbitration loop (Q1).
-     - Q1's setup at SS judged by sign-off (Run 37)
+     - Q1's setup at SS judged by sign-off: -100.7 ps, a miss on the loop (Run 39)
    * - S3
      - The router's incremental mode reroutes whole nets up to M7 and moves neighbours and clock trunks,
        so V4 to M7 change and a moved clock wire shifts latency elsewhere. Tying a replaced gate's inputs
@@ -427,7 +427,7 @@ release was built.
        as special wiring and M2 to M4 allowed, then spliced in; a replaced gate's inputs stay on their
        nets unless those lie on M4 and below.
      - the qualification's frozen check with V4 to M7 held, its rerouted count against the stage's, and
-       the GDS comparison (Run 37)
+       the GDS comparison (Runs 37 and 39)
    * - S4
      - Every spare flop on clk_core: a fix that adds an hclk register in the AHB slave or the core
        registers' bus side would fail equivalence, or move a clock pin to an hclk leaf and put an hclk flop
@@ -447,17 +447,44 @@ release was built.
      - The GDS comparison of the metal-only stage allowed M1 with V1 to M4, so a fix whose router patched
        pin access on M1 passed the comparison though it would cost the M1 mask.
      - medium
-     - The comparison allows V1 to M4 only; Q2's GDS now fails it on M1. The stage itself still changes M1
-       (open).
-     - Run 37
+     - The comparison allows V1 to M4 only. The routing session reads cell views whose M1 pin rectangles
+       keep only the heights where a VIA12's cover stays inside, and a check finds a new via whose cover
+       leaves its pin, which the next attempt avoids. Q1's and Q2's GDS now pass on V1 to M4.
+     - Runs 37 and 39
    * - 2.1, restructured loop change
      - Synthesis of Q1's RTL restructures the arbitration cones around the new term, so matching it on
        metal took 50 spares on 114 nets, whose routing did not converge, and cut nets chosen on random
        patterns gave a result that the equivalence check refused.
      - high
-     - The stage proves a plan on the routed netlist before any wiring (``make metal-eco-precheck``). A
-       plan that keeps the released netlist's structure and adds only the new term is open.
-     - Run 37
+     - The stage proves a plan on the routed netlist before any wiring (``make metal-eco-precheck``). The
+       signals that a patch assigns anew are kept as nets in syntheses before and after it; their routed old
+       nets take proved functions of their old value and nets of their old cone (Q1: seven nets, 16
+       spares). Q1 then misses setup at SS by 100.7 ps: the loop has no room for two spare gates (open).
+     - Runs 37 and 39
+   * - 2.1, equal on random values only
+     - In Q1's changed netlist the new order_pass bit has the value of ``!behind`` on all 4,096 random
+       patterns, since the new term's inputs seldom meet, so a plan that cut the cone there was wrong.
+     - high
+     - Random values only propose candidates; every equality of the kept-signal plan is proved by the
+       solver, and a candidate function is refined on its counterexamples.
+     - Run 39
+   * - 2.1, slew on a long new branch
+     - A 77 um branch on an OA332x1 gave 332 ps at SS against 320, and the stage cannot resize.
+     - medium
+     - New sink pins farther than 40 um from their net's kept pins take the nearest free spare buffer.
+     - Q2's electrical check (Run 39)
+   * - 2.1, pads that the cut leaves
+     - Cutting a tie net at a spare's pin left a VIA23 with nothing on M3, and via stacks whose M2 pad fell
+       below the minimum area.
+     - medium
+     - A via with an empty cover is pruned, and a via-only pad takes back a short piece of the removed wire.
+     - Q2's rule check (Run 39)
+   * - 2.1, rules against held wiring
+     - The routing session holds other wires as special wiring, and its router does not hold a new branch
+       to every rule there: Q2 keeps one corner spacing that the spliced layout's check and sign-off find.
+     - medium
+     - Each marker is blocked on its layer for the next attempt; the kept attempt still has one (open).
+     - Run 39
    * - 2.1, hook frame
      - The spare script and the chain stitching ran in one frame of the flow's hook, and the stitching
        stopped on a variable name that the spare script had set.

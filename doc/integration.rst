@@ -259,28 +259,38 @@ You run the fix with ``make metal-eco ECO_CHANGE=NAME``. It takes three inputs:
 - the change as RTL patches ``tests/cases/eco_NAME_*.patch``, applied to a copy of the sources;
 - the project's synthesis script, which synthesizes the changed copy with the released settings.
 
-The stage compares the new netlist with the routed one register by register. It gives the nets whose function
-changed a new driver, or moves a register input to new logic, and builds that logic from the spare types only
-(NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, INV, BUF, and the spare flop of the register's clock for a new
-register). Each new gate takes the nearest free spare of its type. A replaced gate stays in place with its
-output cut off on M1 to M4. The new connections are routed in a session of their own on M2 to M4, with every
-other wire held, and spliced into the released DEF.
+Where the patch adds continuous assignments, the stage keeps the signals that they assign as nets in two
+more syntheses, of the RTL before and after the patch, and gives the routed nets of their old functions new
+drivers: each a small function of the net's old value and nets of its old cone, or else a copy of the new
+cone. Every equality that this rests on is proved by the equivalence checker's solver. Otherwise the stage
+compares the new netlist with the routed one register by register on random values, gives the nets whose
+function changed a new driver, or moves a register input to new logic. It builds the new logic from the spare
+types only (NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, INV, BUF, and the spare flop of the register's clock for a
+new register), takes the nearest free spare of each type, and puts a spare buffer ahead of new sink pins more
+than 40 um from their net. A replaced gate stays in place with its output cut off on M1 to M4. The patched
+netlist is proved equal to the changed RTL before any wiring. The new connections are routed in a session of
+their own on M2 to M4, with every other wire held and with the pins' M1 shapes cut back to where a new via's
+M1 cover stays on the pin, and spliced into the released DEF.
 
 Before you take the result, the stage checks that:
 
 - every cell, fill and tap is where it was, and no net outside the change differs from the start;
-- no shape changed above M4, in the DEF and in the GDS (``scripts/gds_layer_diff.py``);
-- the router left no violation on the new branches, and no clock net changed;
+- no shape changed outside V1 to M4, in the DEF and in the GDS (``scripts/gds_layer_diff.py``), so that M1
+  and V4 to M7 keep their masks;
+- the router left no violation on the new branches, the router's rule check finds no marker on the changed
+  nets of the spliced layout, no new via's M1 cover leaves its pin, and no clock net changed;
 - the patched netlist is equal to the changed RTL (the equivalence checker, with scan held off);
-- setup and hold slack at SS, TT and FF in the functional and shift modes, before and after.
+- setup and hold slack at SS, TT and FF in the functional and shift modes, before and after, and the pins over
+  their slew and capacitance limits.
 
-The qualification of the stage on release 2.1's layout (Run 37) showed its limits. The sticky status bit Q2
-took 16 spares, changed 48 nets and kept setup and hold at every corner, and sign-off found V4 to M7 and every
-cell unchanged and the netlist equal to the changed RTL; but three rule markers stayed on the new branches,
-one spare input missed its slew limit, and the router's pin access changed M1 in eight places, so that fix
-would also cost the M1 mask. The loop change Q1 needed 50 spares on 114 nets in its first plan, whose
-result was not equal to the changed RTL, and stricter plans failed the proof or ran out of spares. Expect to check and clean each fix by hand before you take it, and keep changes on the arbitration
-loop small.
+The qualification of the stage on release 2.1's layout (Runs 37 and 39) showed its limits. The sticky status
+bit Q2 took 21 spares, changed 55 nets on V1 to M4 only and kept setup, hold and slew at every corner, and
+sign-off found V4 to M7 and every cell unchanged and the netlist equal to the changed RTL, but one corner
+spacing between two new branches stayed, which the routing session's router did not report. The loop change
+Q1 took 16 spares for seven new drivers and was proved equal to the changed RTL, but it cost 132 ps at SS on
+the arbitration loop, 100.7 ps more than the loop has, and left router faults in the arbiter's crowded M2.
+Expect to check and clean each fix by hand before you take it, and do not plan a change on the arbitration
+loop as a metal-only fix.
 
 The stage does not repair timing. A fix that misses timing is written all the same, and its report
 (``build/metal_eco/NAME/report.rst``) names the miss; a repair could use only free spare buffers and inverters and
