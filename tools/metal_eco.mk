@@ -207,9 +207,12 @@ $(METAL_ECO_LAYOUT)/patched.def: $(METAL_ECO_EDITS) $(METAL_ECO_PRECHECK)/stamp 
 # The session runs in openroad: laypnr's router counted 91,928 violations among the held wiring and stopped after
 # 0 rounds, so it could neither repair nor judge a new branch. The router does not hold a branch to every rule
 # against held wiring (corner spacing among them), so the spliced layout is checked again with every net as it is.
-# A branch left with a router violation is routed again to another pin of its net. Where no attempt is clean, the one with
-# the fewest router violations, and then the fewest rule markers, is kept and its faults are listed in
-# route_misses.txt, which the report shows.
+# A branch left with a router violation is routed again to another pin of its net. Where no attempt is clean, the one
+# with the fewest router violations, and then the fewest rule markers, is kept; up to METAL_ECO_REPAIR_ROUNDS rounds
+# then route only its faulty branches again, with its clean branches held as wiring of their nets and the faulty
+# nets joined at other pins of their kept wiring in turn (scripts/metal_eco_repair.py), and a round with fewer
+# faults is kept. The faults of the kept result are listed
+# in route_misses.txt, which the report shows.
 METAL_ECO_ROUTE_ROUNDS = 40
 
 # Cell views for the routing session alone, with M1 pins cut back to where a new via keeps M1 as it is
@@ -229,11 +232,55 @@ METAL_ECO_NETLIST = $(METAL_ECO_LAYOUT)/tlp_order_eco.v
 
 metal-eco-route: $(METAL_ECO_DEF)
 
+# Splice a routing session's branches, check the result and count its faults
+# Arguments: routed DEF, summary of the branches, label for the logs. Sets the shell's markers and faults.
+define metal_eco_judge
+$(PYTHON) scripts/metal_eco_splice.py --tech-lef $(METAL_ECO_TECH_LEF) --start $(METAL_ECO_START_DEF) \
+	--patched $< --routed $(1) --summary $(2) \
+	--edits $(METAL_ECO_EDITS) --out $@.part --report $(METAL_ECO_LAYOUT)/splice.json \
+	--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt --pin-vias $(METAL_ECO_LAYOUT)/pin_vias.txt \
+	> $(METAL_ECO_LAYOUT)/splice.log 2>&1 || { cut -c1-240 $(METAL_ECO_LAYOUT)/splice.log; exit 1; }; \
+openroad -python -exit scripts/metal_eco_pin_vias.py --lef $(METAL_ECO_LEFS) --def $@.part \
+	--vias $(METAL_ECO_LAYOUT)/pin_vias.txt --out $(METAL_ECO_LAYOUT)/pin_vias.rpt \
+	> $(METAL_ECO_LAYOUT)/pin_vias_$(3).log 2>&1; \
+test $$? -le 1 || { tail -5 $(METAL_ECO_LAYOUT)/pin_vias_$(3).log; exit 1; }; \
+rm -f $(METAL_ECO_LAYOUT)/markers.rpt.*; \
+ECO_LEFS="$(METAL_ECO_LEFS)" ECO_DEF=$@.part ECO_BOXES=$(METAL_ECO_LAYOUT)/check_boxes.txt \
+	ECO_MARKERS=$(METAL_ECO_LAYOUT)/markers.rpt $(METAL_ECO_OPENROAD) flow/metal_eco_check.tcl \
+	> $(METAL_ECO_LAYOUT)/check_$(3).log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/check_$(3).log; exit 1; }; \
+$(PYTHON) scripts/metal_eco_markers.py --markers $(METAL_ECO_LAYOUT)/markers.rpt \
+	--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt --splice $(METAL_ECO_LAYOUT)/splice.json \
+	--out $(METAL_ECO_LAYOUT)/markers.rpt --blocked $(METAL_ECO_LAYOUT)/blocked.txt \
+	--extra $(METAL_ECO_LAYOUT)/pin_vias.rpt \
+	> $(METAL_ECO_LAYOUT)/markers_$(3).log; \
+test $$? -le 1 || { cat $(METAL_ECO_LAYOUT)/markers_$(3).log; exit 1; }; \
+markers=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/markers.rpt); \
+cat $(METAL_ECO_LAYOUT)/route_drc.rpt $(METAL_ECO_LAYOUT)/markers.rpt > $(METAL_ECO_LAYOUT)/faults.rpt; \
+faults=$$((1000 * violations + markers))
+endef
+
+# Keep a result that has fewer faults than the best so far
+# Arguments: routed DEF, label
+define metal_eco_keep_best
+if [ -z "$$best" ] || [ $$faults -lt $$best ]; then \
+	best=$$faults; \
+	for file in splice.json splice.log faults.rpt summary.json request.tcl; do \
+		cp $(METAL_ECO_LAYOUT)/$$file $(METAL_ECO_LAYOUT)/best.$$file; \
+	done; \
+	cp $(1) $(METAL_ECO_LAYOUT)/best.routed.def; \
+	mv $@.part $(METAL_ECO_LAYOUT)/best.def; \
+	echo "$(2): $$violations router violations, $$markers rule markers" > $(METAL_ECO_LAYOUT)/best.summary; \
+fi
+endef
+
+# Rounds that route again only the branches with faults, with every clean branch of the best result held
+METAL_ECO_REPAIR_ROUNDS = 3
+
 $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/metal_eco_check.tcl \
 		scripts/metal_eco_splice.py scripts/metal_eco_markers.py scripts/metal_eco_pin_vias.py \
-		$(METAL_ECO_ROUTE_LEF_DIR)/stamp
+		scripts/metal_eco_repair.py $(METAL_ECO_ROUTE_LEF_DIR)/stamp
 	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,route_start)
-	rm -f $@ $(METAL_ECO_LAYOUT)/best.* $(METAL_ECO_LAYOUT)/blocked.txt
+	rm -f $@ $(METAL_ECO_LAYOUT)/best.* $(METAL_ECO_LAYOUT)/blocked.txt $(METAL_ECO_LAYOUT)/repair_*
 	best=""; \
 	for attempt in $$(seq 1 $(METAL_ECO_ROUTE_ATTEMPTS)); do \
 		if [ $$attempt -gt 1 ]; then \
@@ -248,38 +295,36 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
 			> $(METAL_ECO_LAYOUT)/route_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/route_$$attempt.log; exit 1; }; \
 		violations=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/route_drc.rpt); \
-		$(PYTHON) scripts/metal_eco_splice.py --tech-lef $(METAL_ECO_TECH_LEF) --start $(METAL_ECO_START_DEF) \
-			--patched $< --routed $(METAL_ECO_LAYOUT)/routed.def --summary $(METAL_ECO_LAYOUT)/summary.json \
-			--edits $(METAL_ECO_EDITS) --out $@.part --report $(METAL_ECO_LAYOUT)/splice.json \
-			--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt --pin-vias $(METAL_ECO_LAYOUT)/pin_vias.txt \
-			> $(METAL_ECO_LAYOUT)/splice.log 2>&1 || { cut -c1-240 $(METAL_ECO_LAYOUT)/splice.log; exit 1; }; \
-		openroad -python -exit scripts/metal_eco_pin_vias.py --lef $(METAL_ECO_LEFS) --def $@.part \
-			--vias $(METAL_ECO_LAYOUT)/pin_vias.txt --out $(METAL_ECO_LAYOUT)/pin_vias.rpt \
-			> $(METAL_ECO_LAYOUT)/pin_vias_$$attempt.log 2>&1; \
-		test $$? -le 1 || { tail -5 $(METAL_ECO_LAYOUT)/pin_vias_$$attempt.log; exit 1; }; \
-		rm -f $(METAL_ECO_LAYOUT)/markers.rpt.*; \
-		ECO_LEFS="$(METAL_ECO_LEFS)" ECO_DEF=$@.part ECO_BOXES=$(METAL_ECO_LAYOUT)/check_boxes.txt \
-			ECO_MARKERS=$(METAL_ECO_LAYOUT)/markers.rpt $(METAL_ECO_OPENROAD) flow/metal_eco_check.tcl \
-			> $(METAL_ECO_LAYOUT)/check_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/check_$$attempt.log; exit 1; }; \
-		$(PYTHON) scripts/metal_eco_markers.py --markers $(METAL_ECO_LAYOUT)/markers.rpt \
-			--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt --splice $(METAL_ECO_LAYOUT)/splice.json \
-			--out $(METAL_ECO_LAYOUT)/markers.rpt --blocked $(METAL_ECO_LAYOUT)/blocked.txt \
-			--extra $(METAL_ECO_LAYOUT)/pin_vias.rpt \
-			> $(METAL_ECO_LAYOUT)/markers_$$attempt.log; \
-		test $$? -le 1 || { cat $(METAL_ECO_LAYOUT)/markers_$$attempt.log; exit 1; }; \
-		markers=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/markers.rpt); \
-		cat $(METAL_ECO_LAYOUT)/route_drc.rpt $(METAL_ECO_LAYOUT)/markers.rpt > $(METAL_ECO_LAYOUT)/faults.rpt; \
+		$(call metal_eco_judge,$(METAL_ECO_LAYOUT)/routed.def,$(METAL_ECO_LAYOUT)/summary.json,$$attempt); \
 		echo "metal-eco-route: attempt $$attempt, $$violations router violations, $$markers rule markers on changed nets"; \
-		faults=$$((1000 * violations + markers)); \
-		if [ -z "$$best" ] || [ $$faults -lt $$best ]; then \
-			best=$$faults; \
-			for file in splice.json splice.log faults.rpt summary.json request.tcl; do \
-				cp $(METAL_ECO_LAYOUT)/$$file $(METAL_ECO_LAYOUT)/best.$$file; \
-			done; \
-			mv $@.part $(METAL_ECO_LAYOUT)/best.def; \
-			echo "attempt $$attempt: $$violations router violations, $$markers rule markers" > $(METAL_ECO_LAYOUT)/best.summary; \
-		fi; \
+		$(call metal_eco_keep_best,$(METAL_ECO_LAYOUT)/routed.def,attempt $$attempt); \
 		test $$faults -eq 0 && break; \
+	done; \
+	for round in $$(seq 1 $(METAL_ECO_REPAIR_ROUNDS)); do \
+		test $$best -eq 0 && break; \
+		openroad -python -exit scripts/metal_eco_repair.py base --best $(METAL_ECO_LAYOUT)/best.def --patched $< \
+			--summary $(METAL_ECO_LAYOUT)/best.summary.json --faults $(METAL_ECO_LAYOUT)/best.faults.rpt \
+			--request $(METAL_ECO_LAYOUT)/best.request.tcl --out $(METAL_ECO_LAYOUT)/repair_base.def \
+			--request-out $(METAL_ECO_LAYOUT)/repair_request.tcl --lef $(METAL_ECO_LEFS) --round $$round \
+			> $(METAL_ECO_LAYOUT)/repair_base_$$round.log 2>&1 \
+			|| { tail -5 $(METAL_ECO_LAYOUT)/repair_base_$$round.log; exit 1; }; \
+		grep "^metal_eco_repair" $(METAL_ECO_LAYOUT)/repair_base_$$round.log | cut -c1-240; \
+		ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$(METAL_ECO_LAYOUT)/repair_base.def \
+			ECO_REQUEST=$(METAL_ECO_LAYOUT)/repair_request.tcl ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
+			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/repair_routed.def \
+			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
+			> $(METAL_ECO_LAYOUT)/repair_route_$$round.log 2>&1 \
+			|| { tail -5 $(METAL_ECO_LAYOUT)/repair_route_$$round.log; exit 1; }; \
+		violations=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/route_drc.rpt); \
+		$(PYTHON) scripts/metal_eco_repair.py merge --best-routed $(METAL_ECO_LAYOUT)/best.routed.def \
+			--round-routed $(METAL_ECO_LAYOUT)/repair_routed.def --request $(METAL_ECO_LAYOUT)/repair_request.tcl \
+			--out $(METAL_ECO_LAYOUT)/repair_merged.def || exit 1; \
+		cp $(METAL_ECO_LAYOUT)/best.summary.json $(METAL_ECO_LAYOUT)/summary.json; \
+		cp $(METAL_ECO_LAYOUT)/best.request.tcl $(METAL_ECO_LAYOUT)/request.tcl; \
+		$(call metal_eco_judge,$(METAL_ECO_LAYOUT)/repair_merged.def,$(METAL_ECO_LAYOUT)/summary.json,repair_$$round); \
+		echo "metal-eco-route: repair round $$round, $$violations router violations, $$markers rule markers on changed nets"; \
+		$(call metal_eco_keep_best,$(METAL_ECO_LAYOUT)/repair_merged.def,repair round $$round); \
+		rm -f $@.part; \
 	done; \
 	for file in splice.json splice.log summary.json request.tcl; do \
 		mv $(METAL_ECO_LAYOUT)/best.$$file $(METAL_ECO_LAYOUT)/$$file; \
