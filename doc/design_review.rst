@@ -479,11 +479,12 @@ release was built.
      - medium
      - A via with an empty cover is pruned, and a via-only pad takes back a short piece of the removed wire.
      - Q2's rule check (Run 39)
-   * - 2.1, rules against held wiring
-     - The routing session holds other wires as special wiring, and its router does not hold a new branch
-       to every rule there: Q2 keeps one corner spacing that the spliced layout's check and sign-off find.
+   * - 2.1, rules the routing session does not see
+     - The routing session's router passes geometry that the spliced layout's rule check and sign-off mark:
+       on Q2, a corner spacing between two new branches at neighbouring inputs of one gate.
      - medium
-     - Each marker is blocked on its layer for the next attempt; the kept attempt still has one (open).
+     - Each marker is blocked on its layer for the next attempt, and repair rounds route the faulty
+       branches alone with the clean ones held; Q2's kept result still has the marker (open).
      - Run 39
    * - 2.1, hook frame
      - The spare script and the chain stitching ran in one frame of the flow's hook, and the stitching

@@ -38,6 +38,7 @@ What changed in the stage
   every check), and ``scripts/metal_eco_pin_vias.py`` finds a new via whose cover leaves the pins (seen to fail
   on a via 7 nm off a pin's middle). A rule marker or an off-pin via is blocked on its layer for the next
   attempt; an off-pin via or a router violation also takes another pin of the net (f8089ce, 6dba253, a0a2c4a).
+  Repair rounds after the attempts route only the best result's faulty branches again (2d080f1, b7d9487).
 - Routing rounds (a0a2c4a). 40 in place of 12: Q1's violations fell from 169 to 13 in 12 rounds and were still
   falling.
 
@@ -70,12 +71,18 @@ the three rule markers are down to one, and the GDS comparison passes: shapes ch
 M4 only, so the fix costs the masks V1 to M4, as aimed. Setup and hold are unchanged at SS (+31.8 ps, +37.8 ps)
 and FF (+292 ps, +15.1 ps); the worst path through a changed net keeps 887 ps of setup at SS.
 
-The remaining marker lies between two changed nets, each with a branch from the same routing session, at the
-pin access of ``_041387_``: the router's own check found no violation there, and the rule check of the spliced
-layout and sign-off do. Attempts 4 and 8, which routed around its blocked box, left no marker but two
-router violations against that box. A second run of the route step, with another pin for a branch with an off-pin via
-(commit a0a2c4a), left 7, 3, 2, 5 and 3 faults in its first five attempts and was stopped; the result above is
-the first run's.
+The remaining marker lies between two changed nets, each with a branch from the same routing session, where
+they join the gate ``_091052_`` at its neighbouring inputs C and D: the routing session's router found no
+violation there, and the rule check of the spliced layout and sign-off do. Attempts 4 and 8, which routed
+around its blocked box, left no marker but two router violations against that box. A second run of the route
+step, with another pin for a branch with an off-pin via (commit a0a2c4a), left 7, 3, 2, 5 and 3 faults in its
+first five attempts and was stopped. A third run (commit b7d9487: three attempts, then up to three repair rounds
+that route only the best attempt's faulty branches with every clean branch held, joining the two faulty nets
+at the other pins of their kept wiring in turn) kept its attempt 2 with the same corner spacing; its repair
+rounds left 4, 5 and 5 faults: the same corner spacing where one net joins at ``_091052_``, and vias off the
+middle of the two nets' driver outputs (``_084549_/Y``, ``_091051_/Y``), whose own vias crowd the access,
+where they join there. That run was stopped before its timing step. The result above is the first run's;
+more attempts did not avoid a marker that the routing session's router does not report.
 
 Q1: one more term in a non-posted head's ido pass
 -------------------------------------------------
@@ -135,6 +142,6 @@ Directed tests at gate level
 checks``) and ``make eco-q-gates Q_TEST=q2 Q_NETLIST=build/metal_eco/q2/layout/tlp_order_eco.v`` passed (``Q2
 PASS: 37 checks``), each on its ECO netlist with the kit's cell models and scan_en held at 0.
 
-Not done in this round: a routing step that keeps the clean branches of the best attempt and routes only the
-faulty ones again, a repair of Q1's setup (the stage has none that could make up 130 ps), and whole sign-offs
-of either change (the configurations judge the checks above).
+Not done in this round: a routing session that holds a new branch to the corner rule against its neighbours
+as the rule check does, the repair rounds on Q1, a repair of Q1's setup (the stage has none that could make up
+130 ps), and whole sign-offs of either change (the configurations judge the checks above).
