@@ -232,6 +232,19 @@ METAL_ECO_NETLIST = $(METAL_ECO_LAYOUT)/tlp_order_eco.v
 
 metal-eco-route: $(METAL_ECO_DEF)
 
+# Count the router's violations of a routing session, less those against the session's blocked boxes alone, which
+# the spliced layout does not have (scripts/metal_eco_router_report.py); its rule check judges those places. On Q2,
+# attempts 4 and 8 of Run 39 were clean in the spliced layout and its rule check, but lost to a result with one
+# corner spacing, since the router had reported a short and a spacing of two branches against blocked boxes.
+# Argument: label for the log. Sets the shell's violations.
+define metal_eco_router_count
+$(PYTHON) scripts/metal_eco_router_report.py --report $(METAL_ECO_LAYOUT)/route_drc_raw.rpt \
+	--blocked $(METAL_ECO_LAYOUT)/blocked.txt --out $(METAL_ECO_LAYOUT)/route_drc.rpt \
+	--set-aside $(METAL_ECO_LAYOUT)/route_blocked.rpt > $(METAL_ECO_LAYOUT)/router_report_$(1).log; \
+test $$? -le 1 || { cat $(METAL_ECO_LAYOUT)/router_report_$(1).log; exit 1; }; \
+violations=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/route_drc.rpt)
+endef
+
 # Splice a routing session's branches, check the result and count its faults
 # Arguments: routed DEF, summary of the branches, label for the logs. Sets the shell's markers and faults.
 define metal_eco_judge
@@ -278,9 +291,10 @@ METAL_ECO_REPAIR_ROUNDS = 3
 
 $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/metal_eco_check.tcl \
 		scripts/metal_eco_splice.py scripts/metal_eco_markers.py scripts/metal_eco_pin_vias.py \
-		scripts/metal_eco_repair.py $(METAL_ECO_ROUTE_LEF_DIR)/stamp
+		scripts/metal_eco_repair.py scripts/metal_eco_router_report.py $(METAL_ECO_ROUTE_LEF_DIR)/stamp
 	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,route_start)
-	rm -f $@ $(METAL_ECO_LAYOUT)/best.* $(METAL_ECO_LAYOUT)/blocked.txt $(METAL_ECO_LAYOUT)/repair_*
+	rm -f $@ $(METAL_ECO_LAYOUT)/best.* $(METAL_ECO_LAYOUT)/blocked.txt $(METAL_ECO_LAYOUT)/repair_* \
+		$(METAL_ECO_LAYOUT)/router_report_*
 	best=""; \
 	for attempt in $$(seq 1 $(METAL_ECO_ROUTE_ATTEMPTS)); do \
 		if [ $$attempt -gt 1 ]; then \
@@ -291,10 +305,10 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 		fi; \
 		ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$< ECO_REQUEST=$(METAL_ECO_LAYOUT)/request.tcl \
 			ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
-			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/routed.def \
+			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc_raw.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/routed.def \
 			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
 			> $(METAL_ECO_LAYOUT)/route_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/route_$$attempt.log; exit 1; }; \
-		violations=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/route_drc.rpt); \
+		$(call metal_eco_router_count,$$attempt); \
 		$(call metal_eco_judge,$(METAL_ECO_LAYOUT)/routed.def,$(METAL_ECO_LAYOUT)/summary.json,$$attempt); \
 		echo "metal-eco-route: attempt $$attempt, $$violations router violations, $$markers rule markers on changed nets"; \
 		$(call metal_eco_keep_best,$(METAL_ECO_LAYOUT)/routed.def,attempt $$attempt); \
@@ -311,11 +325,11 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 		grep "^metal_eco_repair" $(METAL_ECO_LAYOUT)/repair_base_$$round.log | cut -c1-240; \
 		ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$(METAL_ECO_LAYOUT)/repair_base.def \
 			ECO_REQUEST=$(METAL_ECO_LAYOUT)/repair_request.tcl ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
-			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/repair_routed.def \
+			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc_raw.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/repair_routed.def \
 			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
 			> $(METAL_ECO_LAYOUT)/repair_route_$$round.log 2>&1 \
 			|| { tail -5 $(METAL_ECO_LAYOUT)/repair_route_$$round.log; exit 1; }; \
-		violations=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/route_drc.rpt); \
+		$(call metal_eco_router_count,repair_$$round); \
 		$(PYTHON) scripts/metal_eco_repair.py merge --best-routed $(METAL_ECO_LAYOUT)/best.routed.def \
 			--round-routed $(METAL_ECO_LAYOUT)/repair_routed.def --request $(METAL_ECO_LAYOUT)/repair_request.tcl \
 			--out $(METAL_ECO_LAYOUT)/repair_merged.def || exit 1; \
