@@ -109,6 +109,165 @@ if {[info exists ::env(ECO_BLOCKED)] && [file exists $::env(ECO_BLOCKED)]} {
 }
 puts "metal_eco_route: $blocked boxes blocked where earlier attempts left rule markers"
 
+# Keep new vias off places on pins where an earlier attempt's via left a rule marker
+# The router chooses where a via meets a pin without regard to the blocked boxes: on Q2 it set a new via inside
+# its box in six attempts of seven. So the instance that holds such a place takes, in this session alone, a copy
+# of its cell view whose pin lacks a band of heights around it, three quarters of the M2 pitch either side, and
+# the other heights of the pin stay open. Every such instance gets its own view back before the DEF is written.
+# cuts: pin name -> heights in the cell's coordinates whose band its M1 shapes lose
+proc eco_copy_master {master name cuts band sliver} {
+    set copy [odb::dbMaster_create [$master getLib] $name]
+    $copy setType [$master getType]
+    $copy setWidth [$master getWidth]
+    $copy setHeight [$master getHeight]
+    $copy setSite [$master getSite]
+    foreach mterm [$master getMTerms] {
+        set term [odb::dbMTerm_create $copy [$mterm getName] [$mterm getIoType] [$mterm getSigType] \
+            [$mterm getShape]]
+        set heights [expr {[dict exists $cuts [$mterm getName]] ? [dict get $cuts [$mterm getName]] : {}}]
+        set kept 0
+        foreach mpin [$mterm getMPins] {
+            set pin [odb::dbMPin_create $term]
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                set pieces [list [list [$box yMin] [$box yMax]]]
+                if {[$layer getName] eq "M1"} {
+                    foreach my $heights {
+                        set next {}
+                        foreach piece $pieces {
+                            lassign $piece y1 y2
+                            if {$my + $band <= $y1 || $my - $band >= $y2} {
+                                lappend next $piece
+                                continue
+                            }
+                            if {$my - $band - $y1 >= $sliver} {
+                                lappend next [list $y1 [expr {$my - $band}]]
+                            }
+                            if {$y2 - $my - $band >= $sliver} {
+                                lappend next [list [expr {$my + $band}] $y2]
+                            }
+                        }
+                        set pieces $next
+                    }
+                    incr kept [llength $pieces]
+                }
+                foreach piece $pieces {
+                    odb::dbBox_create $pin $layer [$box xMin] [lindex $piece 0] [$box xMax] [lindex $piece 1]
+                }
+            }
+        }
+        if {[llength $heights] && $kept == 0} {
+            error "metal_eco_route: [$master getName]/[$mterm getName] keeps no M1 once the places are out"
+        }
+    }
+    foreach box [$master getObstructions] {
+        odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    $copy setFrozen
+    return $copy
+}
+
+# Put a cell of another view in an instance's place, on the same nets: swapMaster stops on a view that timing does
+# not know, as the copies are
+proc eco_replace {block inst master} {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block $master $name]
+    $new setOrient $orient
+    $new setLocation $x $y
+    $new setPlacementStatus $status
+    foreach {pin net} $nets {
+        [$new findITerm $pin] connect $net
+    }
+    return $new
+}
+
+set swapped {}
+if {[info exists ::env(ECO_PIN_BLOCKS)] && [file exists $::env(ECO_PIN_BLOCKS)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set band [expr {round(0.027 * $dbu)}]
+    set sliver [expr {max(1, round(0.002 * $dbu))}]
+    set file [open $::env(ECO_PIN_BLOCKS)]
+    set points {}
+    foreach line [split [read $file] \n] {
+        if {[llength $line] == 0 || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[llength $line] != 2} {
+            error "metal_eco_route: a pin place that is not 'x y': $line"
+        }
+        lappend points [list [expr {round([lindex $line 0] * $dbu)}] [expr {round([lindex $line 1] * $dbu)}]]
+    }
+    close $file
+    # Heights to take out, by instance and pin, in the cell's own coordinates
+    set cuts {}
+    foreach point [lsort -unique $points] {
+        lassign $point x y
+        set found 0
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+                continue
+            }
+            set master [$inst getMaster]
+            if {[$master getOrigin] ne {0 0}} {
+                error "metal_eco_route: [$master getName] has its origin off its corner"
+            }
+            set dx [expr {$x - [$box xMin]}]
+            set dy [expr {$y - [$box yMin]}]
+            switch [$inst getOrient] {
+                R0 { set mx $dx; set my $dy }
+                R180 { set mx [expr {[$master getWidth] - $dx}]; set my [expr {[$master getHeight] - $dy}] }
+                MY { set mx [expr {[$master getWidth] - $dx}]; set my $dy }
+                MX { set mx $dx; set my [expr {[$master getHeight] - $dy}] }
+                default { error "metal_eco_route: [$inst getName] has orientation [$inst getOrient]" }
+            }
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach mpin [$mterm getMPins] {
+                    foreach shape [$mpin getGeometry] {
+                        if {[[$shape getTechLayer] getName] eq "M1" && $mx >= [$shape xMin] && $mx <= [$shape xMax] \
+                                && $my >= [$shape yMin] && $my <= [$shape yMax]} {
+                            dict set cuts [$inst getName] [$mterm getName] \
+                                [lsort -unique [concat [expr {[dict exists $cuts [$inst getName] [$mterm getName]] \
+                                    ? [dict get $cuts [$inst getName] [$mterm getName]] : {}}] $my]]
+                            set found 1
+                        }
+                    }
+                }
+            }
+        }
+        set place "[expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
+        if {$found} {
+            puts "metal_eco_route: a pin under the place $place is kept off there"
+        } else {
+            puts "metal_eco_route: no pin under the place $place"
+        }
+    }
+    # One view for each such instance
+    dict for {name pins} $cuts {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        set copy [eco_copy_master $master "[$master getName]_eco_[llength $swapped]" $pins $band $sliver]
+        eco_replace $block $inst $copy
+        puts "metal_eco_route: $name takes a view whose pins [dict keys $pins] lack the heights\
+            [lmap my [concat {*}[dict values $pins]] {expr {$my / double($dbu)}}] um of the cell, +-[expr {$band / double($dbu)}]"
+        lappend swapped [list $name $master]
+    }
+}
+puts "metal_eco_route: [llength $swapped] instances with places on their pins kept off"
+
 # Route the branches on M2 to M4
 set_routing_layers -signal M2-M4
 set_global_routing_layer_adjustment M2-M4 0.25
@@ -116,5 +275,9 @@ global_route -verbose
 # Stop after ECO_ROUTE_ROUNDS rounds: a violation that is left then sits against held wiring, which no round moves
 # (Q1 in the arbiter's crowded M2 fell from 169 to 13 violations in 12 rounds and still fell)
 detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ROUNDS)
+foreach item $swapped {
+    lassign $item name master
+    eco_replace $block [$block findInst $name] $master
+}
 write_def $::env(ECO_ROUTED_DEF)
 puts "metal_eco_route: wrote $::env(ECO_ROUTED_DEF)"

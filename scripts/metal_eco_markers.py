@@ -36,7 +36,14 @@ def main():
                                           "as 'layer x1 y1 x2 y2' in um, for the next routing attempt")
     parser.add_argument("--margin", type=float, default=0.02, help="um by which a blocked box is widened")
     parser.add_argument("--extra", help="a report of markers on changed nets from another check, taken as they are")
+    parser.add_argument("--pin-vias", help="new vias down to M1, 'net via x y' in DEF units, from the splice")
+    parser.add_argument("--pin-blocked", help="file to which each new via down to M1 of a kept marker's nets, within "
+                                              "the margin of its box, is added as 'x y' in um, so that the next "
+                                              "routing attempt sets no via there on the pin")
     args = parser.parse_args()
+    if bool(args.pin_vias) != bool(args.pin_blocked):
+        print("metal_eco_markers: FAIL: --pin-vias and --pin-blocked go together")
+        return 2
 
     with open(args.splice) as handle:
         changed = set(json.load(handle)["changed_nets"])
@@ -71,6 +78,28 @@ def main():
             for rule, layer, nets, box, _ in kept:
                 handle.write(f"{layer} {box[0] - args.margin:.4f} {box[1] - args.margin:.4f} "
                              f"{box[2] + args.margin:.4f} {box[3] + args.margin:.4f}\n")
+    if args.pin_blocked:
+        with open(args.splice) as handle:
+            dbu = json.load(handle).get("dbu_per_um")
+        if not dbu:
+            print(f"metal_eco_markers: FAIL: {args.splice} gives no DEF units per um")
+            return 2
+        with open(args.pin_vias) as handle:
+            vias = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        if any(len(fields) != 4 for fields in vias):
+            print(f"metal_eco_markers: FAIL: {args.pin_vias} has a line that is not 'net via x y'")
+            return 2
+        points = set()
+        for rule, layer, nets, box, _ in kept:
+            for name, _, x, y in vias:
+                x, y = int(x) / dbu, int(y) / dbu
+                if name.replace("\\", "") in nets and box[0] - args.margin <= x <= box[2] + args.margin \
+                        and box[1] - args.margin <= y <= box[3] + args.margin:
+                    points.add((x, y))
+        with open(args.pin_blocked, "a") as handle:
+            for x, y in sorted(points):
+                handle.write(f"{x:.4f} {y:.4f}\n")
+        print(f"metal_eco_markers: {len(points)} new vias on pins at kept markers, kept off those places next time")
     print(f"metal_eco_markers: {len(by_tile[first])} markers in {count} boxes, {len(kept)} of them on changed nets "
           f"at every tile size")
     for rule, layer, nets, box, _ in kept[:10]:

@@ -148,7 +148,13 @@ def main():
                 failures.append(f"the router left {name} without wiring")
                 continue
             net = Net(statements[name])
-            for words in branch.paths:
+            # A via that the branch sets where its net's kept wiring has the same via is one shape: the router saw
+            # the kept via as another net's, and a second cut on the first is a cut short
+            kept_vias = {tuple(words) for words in net.paths if len(words) == 6 and words[1] == "(" and words[4] == ")"}
+            doubled = [words for words in branch.paths if len(words) == 6 and words[1] == "(" and words[4] == ")" and tuple(words) in kept_vias]
+            if doubled:
+                log(f"{name}: {len(doubled)} vias of the branch lie on the same vias of the kept wiring and are left out")
+            for words in [words for words in branch.paths if words not in doubled]:
                 layers, elements = technology.path_layers(words)
                 if layers - set(ALLOWED):
                     failures.append(f"new wiring of {name} on {', '.join(sorted(layers - set(ALLOWED)))}: {' '.join(words)}")
@@ -161,8 +167,8 @@ def main():
                         used_vias.add(element[1])
                         if "M1" in technology.span(element[1]):
                             pin_vias.append((name, element[1], element[2][0], element[2][1]))
-            net.paths += branch.paths
-            boxes += [path_box(technology, words) for words in branch.paths]
+            net.paths += [words for words in branch.paths if words not in doubled]
+            boxes += [path_box(technology, words) for words in branch.paths if words not in doubled]
             if net.kind != "ROUTED":
                 failures.append(f"{name} has {net.kind} wiring, which the splice does not change")
             statements[name] = net.statement()
@@ -249,6 +255,7 @@ def main():
     if clock_nets:
         failures.append(f"clock nets changed: {', '.join(clock_nets[:10])}")
     figures["changed_nets"] = changed
+    figures["dbu_per_um"] = start.units
     figures["clock_nets_changed"] = clock_nets
     figures["components_renamed"] = sorted(renames.items())
     figures["failures"] = failures

@@ -30,7 +30,8 @@ def pin_vias(name):
 
 def router_report(name):
     return ["python3", "scripts/metal_eco_router_report.py", "--report", f"tests/cases/metal_eco_router_{name}.rpt",
-            "--blocked", "tests/cases/metal_eco_router_blocked.txt", "--out", f"{CASES_LOG}/metal_eco_router_{name}.rpt",
+            "--blocked", "tests/cases/metal_eco_router_blocked.txt", "--request", "tests/cases/metal_eco_router_request.tcl",
+            "--out", f"{CASES_LOG}/metal_eco_router_{name}.rpt",
             "--set-aside", f"{CASES_LOG}/metal_eco_router_{name}_aside.rpt"]
 
 
@@ -139,10 +140,10 @@ CASES = [
      0, "1 new vias down to M1, 0 of them with an M1 cover off the pins"),
     ("metal-only ECO via off a pin's middle", pin_vias("off"),
      1, "1 new vias down to M1, 1 of them with an M1 cover off the pins"),
-    ("metal-only ECO router violations against blocked boxes alone", router_report("blocked_only"),
-     0, "2 router violations, 2 of them against blocked boxes alone, 0 kept"),
-    ("metal-only ECO router violations outside the blocked boxes", router_report("kept"),
-     1, "3 router violations, 1 of them against blocked boxes alone, 2 kept"),
+    ("metal-only ECO router violations against blocked boxes or the own net alone", router_report("blocked_only"),
+     0, "4 router violations, 4 of them of a branch against blocked boxes or its own net alone, 0 kept"),
+    ("metal-only ECO router violations outside the blocked boxes or with other nets", router_report("kept"),
+     1, "4 router violations, 1 of them of a branch against blocked boxes or its own net alone, 3 kept"),
     ("metal-only ECO router report with a cut violation", router_report("unparsed"),
      2, "line 4 is not a violation of the router's report"),
     ("metal-only ECO keep on an undeclared signal", ["python3", "scripts/metal_eco_keep.py",
