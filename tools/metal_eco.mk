@@ -202,7 +202,10 @@ $(METAL_ECO_LAYOUT)/patched.def: $(METAL_ECO_EDITS) $(METAL_ECO_PRECHECK)/stamp 
 # The session reads cell views whose M1 pins are cut back (scripts/metal_eco_pins.py), so that no new via's M1 cover
 # reaches past a pin along it; a via set off a pin's middle is found after the splice (scripts/metal_eco_pin_vias.py).
 # The checks read the kit's views. A rule marker or an off-pin via that an attempt leaves is blocked on its layer for
-# the next attempts, with the same pins: on Q2, taking another pin as well moved a corner spacing to the new pin. A
+# the next attempts, with the same pins: on Q2, taking another pin as well moved a corner spacing to the new pin.
+# Since the router sets a via on a pin without regard to a blocked box, a new via on a pin at such a marker also
+# takes that place out of the pin, in a session-only copy of that instance's view (flow/metal_eco_route.tcl), and a
+# branch via that the router set on the same via of its net's kept wiring is left out at the splice. A
 # branch whose via lands off a pin's middle takes another pin of its net, since the pin's own via crowds it.
 # The session runs in openroad: laypnr's router counted 91,928 violations among the held wiring and stopped after
 # 0 rounds, so it could neither repair nor judge a new branch. The router does not hold a branch to every rule
@@ -232,14 +235,15 @@ METAL_ECO_NETLIST = $(METAL_ECO_LAYOUT)/tlp_order_eco.v
 
 metal-eco-route: $(METAL_ECO_DEF)
 
-# Count the router's violations of a routing session, less those against the session's blocked boxes alone, which
-# the spliced layout does not have (scripts/metal_eco_router_report.py); its rule check judges those places. On Q2,
-# attempts 4 and 8 of Run 39 were clean in the spliced layout and its rule check, but lost to a result with one
-# corner spacing, since the router had reported a short and a spacing of two branches against blocked boxes.
-# Argument: label for the log. Sets the shell's violations.
+# Count the router's violations of a routing session, less those of a branch against the session's blocked boxes or
+# its own net's kept wiring alone, which the spliced layout does not have as faults (scripts/metal_eco_router_report.py);
+# its rule check judges those places. On Q2, attempts 4 and 8 of Run 39 were clean in the spliced layout and its
+# rule check, but lost to a result with one corner spacing, since the router had reported a short and a spacing of
+# two branches against blocked boxes.
+# Arguments: label for the log, the session's request. Sets the shell's violations.
 define metal_eco_router_count
 $(PYTHON) scripts/metal_eco_router_report.py --report $(METAL_ECO_LAYOUT)/route_drc_raw.rpt \
-	--blocked $(METAL_ECO_LAYOUT)/blocked.txt --out $(METAL_ECO_LAYOUT)/route_drc.rpt \
+	--blocked $(METAL_ECO_LAYOUT)/blocked.txt --request $(2) --out $(METAL_ECO_LAYOUT)/route_drc.rpt \
 	--set-aside $(METAL_ECO_LAYOUT)/route_blocked.rpt > $(METAL_ECO_LAYOUT)/router_report_$(1).log; \
 test $$? -le 1 || { cat $(METAL_ECO_LAYOUT)/router_report_$(1).log; exit 1; }; \
 violations=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/route_drc.rpt)
@@ -264,8 +268,8 @@ ECO_LEFS="$(METAL_ECO_LEFS)" ECO_DEF=$@.part ECO_BOXES=$(METAL_ECO_LAYOUT)/check
 $(PYTHON) scripts/metal_eco_markers.py --markers $(METAL_ECO_LAYOUT)/markers.rpt \
 	--boxes $(METAL_ECO_LAYOUT)/check_boxes.txt --splice $(METAL_ECO_LAYOUT)/splice.json \
 	--out $(METAL_ECO_LAYOUT)/markers.rpt --blocked $(METAL_ECO_LAYOUT)/blocked.txt \
-	--extra $(METAL_ECO_LAYOUT)/pin_vias.rpt \
-	> $(METAL_ECO_LAYOUT)/markers_$(3).log; \
+	--extra $(METAL_ECO_LAYOUT)/pin_vias.rpt --pin-vias $(METAL_ECO_LAYOUT)/pin_vias.txt \
+	--pin-blocked $(METAL_ECO_LAYOUT)/pin_blocked.txt > $(METAL_ECO_LAYOUT)/markers_$(3).log; \
 test $$? -le 1 || { cat $(METAL_ECO_LAYOUT)/markers_$(3).log; exit 1; }; \
 markers=$$(grep -c "violation type" $(METAL_ECO_LAYOUT)/markers.rpt); \
 cat $(METAL_ECO_LAYOUT)/route_drc.rpt $(METAL_ECO_LAYOUT)/markers.rpt > $(METAL_ECO_LAYOUT)/faults.rpt; \
@@ -294,7 +298,7 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 		scripts/metal_eco_repair.py scripts/metal_eco_router_report.py $(METAL_ECO_ROUTE_LEF_DIR)/stamp
 	@mkdir -p $(METAL_ECO_WORK) && $(call metal_eco_clock,route_start)
 	rm -f $@ $(METAL_ECO_LAYOUT)/best.* $(METAL_ECO_LAYOUT)/blocked.txt $(METAL_ECO_LAYOUT)/repair_* \
-		$(METAL_ECO_LAYOUT)/router_report_*
+		$(METAL_ECO_LAYOUT)/router_report_* $(METAL_ECO_LAYOUT)/pin_blocked.txt
 	best=""; \
 	for attempt in $$(seq 1 $(METAL_ECO_ROUTE_ATTEMPTS)); do \
 		if [ $$attempt -gt 1 ]; then \
@@ -304,11 +308,11 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 			grep "another attempt" $(METAL_ECO_LAYOUT)/patch_$$attempt.log | cut -c1-240; \
 		fi; \
 		ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$< ECO_REQUEST=$(METAL_ECO_LAYOUT)/request.tcl \
-			ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
+			ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt ECO_PIN_BLOCKS=$(METAL_ECO_LAYOUT)/pin_blocked.txt \
 			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc_raw.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/routed.def \
 			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
 			> $(METAL_ECO_LAYOUT)/route_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/route_$$attempt.log; exit 1; }; \
-		$(call metal_eco_router_count,$$attempt); \
+		$(call metal_eco_router_count,$$attempt,$(METAL_ECO_LAYOUT)/request.tcl); \
 		$(call metal_eco_judge,$(METAL_ECO_LAYOUT)/routed.def,$(METAL_ECO_LAYOUT)/summary.json,$$attempt); \
 		echo "metal-eco-route: attempt $$attempt, $$violations router violations, $$markers rule markers on changed nets"; \
 		$(call metal_eco_keep_best,$(METAL_ECO_LAYOUT)/routed.def,attempt $$attempt); \
@@ -325,11 +329,12 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 		grep "^metal_eco_repair" $(METAL_ECO_LAYOUT)/repair_base_$$round.log | cut -c1-240; \
 		ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$(METAL_ECO_LAYOUT)/repair_base.def \
 			ECO_REQUEST=$(METAL_ECO_LAYOUT)/repair_request.tcl ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
+			ECO_PIN_BLOCKS=$(METAL_ECO_LAYOUT)/pin_blocked.txt \
 			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc_raw.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/repair_routed.def \
 			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
 			> $(METAL_ECO_LAYOUT)/repair_route_$$round.log 2>&1 \
 			|| { tail -5 $(METAL_ECO_LAYOUT)/repair_route_$$round.log; exit 1; }; \
-		$(call metal_eco_router_count,repair_$$round); \
+		$(call metal_eco_router_count,repair_$$round,$(METAL_ECO_LAYOUT)/repair_request.tcl); \
 		$(PYTHON) scripts/metal_eco_repair.py merge --best-routed $(METAL_ECO_LAYOUT)/best.routed.def \
 			--round-routed $(METAL_ECO_LAYOUT)/repair_routed.def --request $(METAL_ECO_LAYOUT)/repair_request.tcl \
 			--out $(METAL_ECO_LAYOUT)/repair_merged.def || exit 1; \
