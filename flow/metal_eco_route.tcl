@@ -114,7 +114,59 @@ puts "metal_eco_route: $blocked boxes blocked where earlier attempts left rule m
 # its box in six attempts of seven. So the instance that holds such a place takes, in this session alone, a copy
 # of its cell view whose pin lacks a band of heights around it, three quarters of the M2 pitch either side, and
 # the other heights of the pin stay open. Every such instance gets its own view back before the DEF is written.
-# cuts: pin name -> heights in the cell's coordinates whose band its M1 shapes lose
+# The M1 pieces of a pin once the bands around the heights are out, each as {box y1 y2}
+proc eco_pin_pieces {mterm heights band sliver} {
+    set pieces {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M1"} {
+                continue
+            }
+            set spans [list [list [$box yMin] [$box yMax]]]
+            foreach my $heights {
+                set next {}
+                foreach span $spans {
+                    lassign $span y1 y2
+                    if {$my + $band <= $y1 || $my - $band >= $y2} {
+                        lappend next $span
+                        continue
+                    }
+                    if {$my - $band - $y1 >= $sliver} {
+                        lappend next [list $y1 [expr {$my - $band}]]
+                    }
+                    if {$y2 - $my - $band >= $sliver} {
+                        lappend next [list [expr {$my + $band}] $y2]
+                    }
+                }
+                set spans $next
+            }
+            foreach span $spans {
+                lappend pieces [list $box {*}$span]
+            }
+        }
+    }
+    return $pieces
+}
+
+# Whether a via can still sit on a pin piece at the height of an M2 track, in the die's coordinates: the router sets
+# a pin's vias on the tracks, and a pin with no track left on it stops the router (DRT-0073, seen on Q1 with a
+# pin that kept 16 nm between tracks). to_die maps a height of the cell to the die.
+proc eco_pin_keeps_track {pieces tracks to_die} {
+    foreach piece $pieces {
+        lassign $piece box y1 y2
+        set low [expr {min([{*}$to_die $y1], [{*}$to_die $y2])}]
+        set high [expr {max([{*}$to_die $y1], [{*}$to_die $y2])}]
+        foreach y $tracks {
+            if {$y >= $low && $y <= $high} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# A copy of a cell view whose pins lack bands of heights: cuts maps a pin's name to its heights in the cell's
+# coordinates
 proc eco_copy_master {master name cuts band sliver} {
     set copy [odb::dbMaster_create [$master getLib] $name]
     $copy setType [$master getType]
@@ -125,39 +177,22 @@ proc eco_copy_master {master name cuts band sliver} {
         set term [odb::dbMTerm_create $copy [$mterm getName] [$mterm getIoType] [$mterm getSigType] \
             [$mterm getShape]]
         set heights [expr {[dict exists $cuts [$mterm getName]] ? [dict get $cuts [$mterm getName]] : {}}]
-        set kept 0
+        set pieces [eco_pin_pieces $mterm $heights $band $sliver]
         foreach mpin [$mterm getMPins] {
             set pin [odb::dbMPin_create $term]
             foreach box [$mpin getGeometry] {
                 set layer [$box getTechLayer]
-                set pieces [list [list [$box yMin] [$box yMax]]]
-                if {[$layer getName] eq "M1"} {
-                    foreach my $heights {
-                        set next {}
-                        foreach piece $pieces {
-                            lassign $piece y1 y2
-                            if {$my + $band <= $y1 || $my - $band >= $y2} {
-                                lappend next $piece
-                                continue
-                            }
-                            if {$my - $band - $y1 >= $sliver} {
-                                lappend next [list $y1 [expr {$my - $band}]]
-                            }
-                            if {$y2 - $my - $band >= $sliver} {
-                                lappend next [list [expr {$my + $band}] $y2]
-                            }
+                if {[llength $heights] && [$layer getName] eq "M1"} {
+                    foreach piece $pieces {
+                        lassign $piece source y1 y2
+                        if {$source eq $box} {
+                            odb::dbBox_create $pin $layer [$box xMin] $y1 [$box xMax] $y2
                         }
-                        set pieces $next
                     }
-                    incr kept [llength $pieces]
-                }
-                foreach piece $pieces {
-                    odb::dbBox_create $pin $layer [$box xMin] [lindex $piece 0] [$box xMax] [lindex $piece 1]
+                } else {
+                    odb::dbBox_create $pin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
                 }
             }
-        }
-        if {[llength $heights] && $kept == 0} {
-            error "metal_eco_route: [$master getName]/[$mterm getName] keeps no M1 once the places are out"
         }
     }
     foreach box [$master getObstructions] {
@@ -196,6 +231,14 @@ if {[info exists ::env(ECO_PIN_BLOCKS)] && [file exists $::env(ECO_PIN_BLOCKS)]}
     set dbu [$block getDbUnitsPerMicron]
     set band [expr {round(0.027 * $dbu)}]
     set sliver [expr {max(1, round(0.002 * $dbu))}]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M2]]
+    if {$grid eq "NULL"} {
+        error "metal_eco_route: the layout has no M2 tracks"
+    }
+    set tracks [$grid getGridY]
+    if {[llength $tracks] == 0} {
+        error "metal_eco_route: the layout has no M2 tracks across"
+    }
     set file [open $::env(ECO_PIN_BLOCKS)]
     set points {}
     foreach line [split [read $file] \n] {
@@ -256,13 +299,38 @@ if {[info exists ::env(ECO_PIN_BLOCKS)] && [file exists $::env(ECO_PIN_BLOCKS)]}
         }
     }
     # One view for each such instance
+    set copies 0
     dict for {name pins} $cuts {
         set inst [$block findInst $name]
         set master [$inst getMaster]
-        set copy [eco_copy_master $master "[$master getName]_eco_[llength $swapped]" $pins $band $sliver]
+        # A pin that would keep no track keeps its shapes whole
+        set ymin [[$inst getBBox] yMin]
+        set height [$master getHeight]
+        if {[$inst getOrient] in {R0 MY}} {
+            set to_die [list apply {{base y} {expr {$base + $y}}} $ymin]
+        } else {
+            set to_die [list apply {{base y} {expr {$base - $y}}} [expr {$ymin + $height}]]
+        }
+        set kept {}
+        dict for {pin heights} $pins {
+            set pieces [eco_pin_pieces [$master findMTerm $pin] $heights $band $sliver]
+            if {[eco_pin_keeps_track $pieces $tracks $to_die]} {
+                dict set kept $pin $heights
+            } else {
+                puts "metal_eco_route: $name/$pin keeps its shapes whole: no M2 track would be left on it"
+            }
+        }
+        set pins $kept
+        if {[dict size $pins] == 0} {
+            continue
+        }
+        set copy [eco_copy_master $master "[$master getName]_eco_$copies" $pins $band $sliver]
+        incr copies
         eco_replace $block $inst $copy
-        puts "metal_eco_route: $name takes a view whose pins [dict keys $pins] lack the heights\
-            [lmap my [concat {*}[dict values $pins]] {expr {$my / double($dbu)}}] um of the cell, +-[expr {$band / double($dbu)}]"
+        dict for {pin heights} $pins {
+            puts "metal_eco_route: $name takes a view whose pin $pin lacks the heights\
+                [lmap my $heights {expr {$my / double($dbu)}}] um of the cell, +-[expr {$band / double($dbu)}] um"
+        }
         lappend swapped [list $name $master]
     }
 }
@@ -274,10 +342,26 @@ set_global_routing_layer_adjustment M2-M4 0.25
 global_route -verbose
 # Stop after ECO_ROUTE_ROUNDS rounds: a violation that is left then sits against held wiring, which no round moves
 # (Q1 in the arbiter's crowded M2 fell from 169 to 13 violations in 12 rounds and still fell)
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ROUNDS)
-foreach item $swapped {
-    lassign $item name master
-    eco_replace $block [$block findInst $name] $master
+# A pin that keeps a track may still give the router no access point (DRT-0073, seen on Q1 with 16 nm of a pin left
+# between the cut and its end): the instances then take their own views back, and the session routes again with
+# the blocked boxes alone
+proc eco_restore {block swapped} {
+    foreach item $swapped {
+        lassign $item name master
+        eco_replace $block [$block findInst $name] $master
+    }
 }
+if {[catch {detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ROUNDS)} \
+        message]} {
+    if {![string match "*DRT-0073*" $message] || [llength $swapped] == 0} {
+        error $message
+    }
+    puts "metal_eco_route: no access point on a pin with places kept off ($message); routing again with every\
+        instance on its own view"
+    eco_restore $block $swapped
+    set swapped {}
+    detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ROUNDS)
+}
+eco_restore $block $swapped
 write_def $::env(ECO_ROUTED_DEF)
 puts "metal_eco_route: wrote $::env(ECO_ROUTED_DEF)"
