@@ -343,8 +343,8 @@ global_route -verbose
 # Stop after ECO_ROUTE_ROUNDS rounds: a violation that is left then sits against held wiring, which no round moves
 # (Q1 in the arbiter's crowded M2 fell from 169 to 13 violations in 12 rounds and still fell)
 # A pin that keeps a track may still give the router no access point (DRT-0073, seen on Q1 with 16 nm of a pin left
-# between the cut and its end): the instances then take their own views back, and the session routes again with
-# the blocked boxes alone
+# between the cut and its end). The session then ends with exit code 3, and the stage runs it again without the
+# places on pins: a second detailed_route in one session after that error stopped on the router's pin access data.
 proc eco_restore {block swapped} {
     foreach item $swapped {
         lassign $item name master
@@ -353,14 +353,11 @@ proc eco_restore {block swapped} {
 }
 if {[catch {detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ROUNDS)} \
         message]} {
-    if {![string match "*DRT-0073*" $message] || [llength $swapped] == 0} {
-        error $message
+    if {[string match "*DRT-0073*" $message] && [llength $swapped] > 0} {
+        puts "metal_eco_route: no access point on a pin with places kept off ($message)"
+        exit 3
     }
-    puts "metal_eco_route: no access point on a pin with places kept off ($message); routing again with every\
-        instance on its own view"
-    eco_restore $block $swapped
-    set swapped {}
-    detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ROUNDS)
+    error $message
 }
 eco_restore $block $swapped
 write_def $::env(ECO_ROUTED_DEF)
