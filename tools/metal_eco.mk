@@ -235,6 +235,23 @@ METAL_ECO_NETLIST = $(METAL_ECO_LAYOUT)/tlp_order_eco.v
 
 metal-eco-route: $(METAL_ECO_DEF)
 
+# One routing session. Arguments: patched DEF, request, routed DEF, log name. A session whose router finds no access
+# point on a pin with places kept off ends with exit code 3, and runs again without those places.
+define metal_eco_session
+ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$(1) ECO_REQUEST=$(2) ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
+	ECO_PIN_BLOCKS=$(METAL_ECO_LAYOUT)/pin_blocked.txt ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc_raw.rpt \
+	ECO_ROUTED_DEF=$(3) ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
+	> $(METAL_ECO_LAYOUT)/$(4).log 2>&1; status=$$?; \
+if [ $$status -eq 3 ]; then \
+	echo "metal-eco-route: $(4): no access point on a pin with places kept off; routed again without them"; \
+	ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$(1) ECO_REQUEST=$(2) ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
+		ECO_PIN_BLOCKS=/dev/null ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc_raw.rpt \
+		ECO_ROUTED_DEF=$(3) ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
+		>> $(METAL_ECO_LAYOUT)/$(4).log 2>&1; status=$$?; \
+fi; \
+test $$status -eq 0 || { tail -5 $(METAL_ECO_LAYOUT)/$(4).log; exit 1; }
+endef
+
 # Count the router's violations of a routing session, less those of a branch against the session's blocked boxes or
 # its own net's kept wiring alone, which the spliced layout does not have as faults (scripts/metal_eco_router_report.py);
 # its rule check judges those places. On Q2, attempts 4 and 8 of Run 39 were clean in the spliced layout and its
@@ -307,11 +324,7 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 				|| { tail -5 $(METAL_ECO_LAYOUT)/patch_$$attempt.log; exit 1; }; \
 			grep "another attempt" $(METAL_ECO_LAYOUT)/patch_$$attempt.log | cut -c1-240; \
 		fi; \
-		ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$< ECO_REQUEST=$(METAL_ECO_LAYOUT)/request.tcl \
-			ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt ECO_PIN_BLOCKS=$(METAL_ECO_LAYOUT)/pin_blocked.txt \
-			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc_raw.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/routed.def \
-			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
-			> $(METAL_ECO_LAYOUT)/route_$$attempt.log 2>&1 || { tail -5 $(METAL_ECO_LAYOUT)/route_$$attempt.log; exit 1; }; \
+		$(call metal_eco_session,$<,$(METAL_ECO_LAYOUT)/request.tcl,$(METAL_ECO_LAYOUT)/routed.def,route_$$attempt); \
 		$(call metal_eco_router_count,$$attempt,$(METAL_ECO_LAYOUT)/request.tcl); \
 		$(call metal_eco_judge,$(METAL_ECO_LAYOUT)/routed.def,$(METAL_ECO_LAYOUT)/summary.json,$$attempt); \
 		echo "metal-eco-route: attempt $$attempt, $$violations router violations, $$markers rule markers on changed nets"; \
@@ -327,13 +340,7 @@ $(METAL_ECO_DEF): $(METAL_ECO_LAYOUT)/patched.def flow/metal_eco_route.tcl flow/
 			> $(METAL_ECO_LAYOUT)/repair_base_$$round.log 2>&1 \
 			|| { tail -5 $(METAL_ECO_LAYOUT)/repair_base_$$round.log; exit 1; }; \
 		grep "^metal_eco_repair" $(METAL_ECO_LAYOUT)/repair_base_$$round.log | cut -c1-240; \
-		ECO_LEFS="$(METAL_ECO_ROUTE_LEFS)" ECO_PATCHED_DEF=$(METAL_ECO_LAYOUT)/repair_base.def \
-			ECO_REQUEST=$(METAL_ECO_LAYOUT)/repair_request.tcl ECO_BLOCKED=$(METAL_ECO_LAYOUT)/blocked.txt \
-			ECO_PIN_BLOCKS=$(METAL_ECO_LAYOUT)/pin_blocked.txt \
-			ECO_ROUTE_DRC=$(METAL_ECO_LAYOUT)/route_drc_raw.rpt ECO_ROUTED_DEF=$(METAL_ECO_LAYOUT)/repair_routed.def \
-			ECO_ROUTE_ROUNDS=$(METAL_ECO_ROUTE_ROUNDS) $(METAL_ECO_OPENROAD) flow/metal_eco_route.tcl \
-			> $(METAL_ECO_LAYOUT)/repair_route_$$round.log 2>&1 \
-			|| { tail -5 $(METAL_ECO_LAYOUT)/repair_route_$$round.log; exit 1; }; \
+		$(call metal_eco_session,$(METAL_ECO_LAYOUT)/repair_base.def,$(METAL_ECO_LAYOUT)/repair_request.tcl,$(METAL_ECO_LAYOUT)/repair_routed.def,repair_route_$$round); \
 		$(call metal_eco_router_count,repair_$$round,$(METAL_ECO_LAYOUT)/repair_request.tcl); \
 		$(PYTHON) scripts/metal_eco_repair.py merge --best-routed $(METAL_ECO_LAYOUT)/best.routed.def \
 			--round-routed $(METAL_ECO_LAYOUT)/repair_routed.def --request $(METAL_ECO_LAYOUT)/repair_request.tcl \
