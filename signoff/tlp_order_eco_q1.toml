@@ -1,6 +1,7 @@
 # Qualification change Q1 of the metal-only ECO: one more term in a head's eligibility, on the arbitration loop
 # The ECO result of release 2.1's routed layout, judged against the changed RTL and the frozen start. Make it with
 # make metal-eco ECO_CHANGE=q1; the start is the copy that the stage keeps of release 2.1's final DEF.
+name = "tlp_order-eco_q1"
 include = ["signoff/tlp_order.limits.toml", "signoff/tlp_order.sources.toml"]
 design = "build/metal_eco/q1/design.json"
 patience = 3

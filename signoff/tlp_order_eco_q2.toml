@@ -1,6 +1,7 @@
 # Qualification change Q2 of the metal-only ECO: a new sticky status bit, on a spare flop and spare gates
 # The ECO result of release 2.1's routed layout, judged against the changed RTL and the frozen start. Make it with
 # make metal-eco ECO_CHANGE=q2; the start is the copy that the stage keeps of release 2.1's final DEF.
+name = "tlp_order-eco_q2"
 include = ["signoff/tlp_order.limits.toml", "signoff/tlp_order.sources.toml"]
 design = "build/metal_eco/q2/design.json"
 patience = 3
