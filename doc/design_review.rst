@@ -427,7 +427,7 @@ release was built.
        as special wiring and M2 to M4 allowed, then spliced in; a replaced gate's inputs stay on their
        nets unless those lie on M4 and below.
      - the qualification's frozen check with V4 to M7 held, its rerouted count against the stage's, and
-       the GDS comparison (Runs 37 and 39)
+       the GDS comparison (Runs 37, 39 and 40; Q2 passes all three in Run 40)
    * - S4
      - Every spare flop on clk_core: a fix that adds an hclk register in the AHB slave or the core
        registers' bus side would fail equivalence, or move a clock pin to an hclk leaf and put an hclk flop
@@ -484,8 +484,21 @@ release was built.
        on Q2, a corner spacing between two new branches at neighbouring inputs of one gate.
      - medium
      - Each marker is blocked on its layer for the next attempt, and repair rounds route the faulty
-       branches alone with the clean ones held; Q2's kept result still has the marker (open).
-     - Run 39
+       branches alone with the clean ones held. Since the router sets a via on a pin without regard to a
+       blocked box, a new via on a pin at a marker also takes that place out of the pin in a session-only
+       copy of the instance's view, where an M2 track stays on the pin, and a session whose router then
+       finds no access point runs again without those places.
+     - Run 39; Q2's sign-off routing and DRC checks pass in Run 40
+   * - 2.1, faults counted against the session's own shapes
+     - The stage ranked attempts by the router's violations first, and counted violations of a branch against
+       the session's blocked boxes and against its own net's kept wiring, which the spliced layout does not
+       have as faults. Two clean Q2 attempts of Run 39 lost to one with a corner spacing, and 21 of 36
+       violations of a Q1 attempt were of that kind. A branch via on its net's own via was a cut short once
+       spliced.
+     - medium
+     - ``scripts/metal_eco_router_report.py`` sets those violations aside (seen to keep and to fail on its
+       bad inputs), and the splice leaves out a branch via equal to a kept one.
+     - ``make check-cases``; Run 40
    * - 2.1, hook frame
      - The spare script and the chain stitching ran in one frame of the flow's hook, and the stitching
        stopped on a variable name that the spare script had set.

@@ -277,20 +277,22 @@ Before you take the result, the stage checks that:
 - every cell, fill and tap is where it was, and no net outside the change differs from the start;
 - no shape changed outside V1 to M4, in the DEF and in the GDS (``scripts/gds_layer_diff.py``), so that M1
   and V4 to M7 keep their masks;
-- the router left no violation on the new branches, the router's rule check finds no marker on the changed
-  nets of the spliced layout, no new via's M1 cover leaves its pin, and no clock net changed;
+- the router left no violation on the new branches (violations of a branch against the session's own blocked
+  boxes or its own net's kept wiring alone are set aside: the spliced layout does not have them), the router's
+  rule check finds no marker on the changed nets of the spliced layout, no new via's M1 cover leaves its pin,
+  and no clock net changed;
 - the patched netlist is equal to the changed RTL (the equivalence checker, with scan held off);
 - setup and hold slack at SS, TT and FF in the functional and shift modes, before and after, and the pins over
   their slew and capacitance limits.
 
-The qualification of the stage on release 2.1's layout (Runs 37 and 39) showed its limits. The sticky status
-bit Q2 took 21 spares, changed 55 nets on V1 to M4 only and kept setup, hold and slew at every corner, and
-sign-off found V4 to M7 and every cell unchanged and the netlist equal to the changed RTL, but one corner
-spacing between two new branches stayed, which the routing session's router did not report. The loop change
-Q1 took 16 spares for seven new drivers and was proved equal to the changed RTL, but it cost 132 ps at SS on
-the arbitration loop, 100.7 ps more than the loop has, and left router faults in the arbiter's crowded M2.
-Expect to check and clean each fix by hand before you take it, and do not plan a change on the arbitration
-loop as a metal-only fix.
+The qualification of the stage on release 2.1's layout (Runs 37, 39 and 40) showed what it can do and where
+it stops. The sticky status bit Q2 took 21 spares, changed 55 nets on V1 to M4 only and kept setup, hold and
+slew at every corner, and sign-off passed it on equivalence with the changed RTL, the frozen check (V4 to M7
+and every cell unchanged, 55 rerouted nets), routing, DRC, LVS, slack, clocks and electrical limits (Run 40);
+its routing was clean in the fifth of its attempts. The loop change Q1 took 16 spares for seven new drivers and
+was proved equal to the changed RTL, but it cost about 120 ps at SS on the arbitration loop, 88.3 ps more than
+the loop has, and kept two shorts in the arbiter's crowded M2 and M3. Check each fix's report and sign-off
+before you take it, and do not plan a change on the arbitration loop as a metal-only fix.
 
 The stage does not repair timing. A fix that misses timing is written all the same, and its report
 (``build/metal_eco/NAME/report.rst``) names the miss; a repair could use only free spare buffers and inverters and
