@@ -156,8 +156,16 @@ Q_NETLIST=build/metal_eco/q1/layout/tlp_order_eco.v`` passed (``Q1 PASS: 54 chec
 What limits Q1 is the loop, as in Run 39: an OAI21x1 and an INVx2 from spare clusters up to 20 um away cost
 about 120 ps at SS on a loop that keeps 31.8 ps, and a metal-only fix cannot resize a cell or move one. This
 is the fifth layout of Q1 on four plans (three in Run 37, one in Run 39, laid out again here). The slack,
-routing and lvs items stand in ``tb/pending`` under ``tlp_order-eco_q1``; with them listed, a run of those
-three checks ends OPEN (below).
+routing and lvs items stand in ``tb/pending`` under ``tlp_order-eco_q1``. With them listed, a run of those three
+checks on the same build (``--only lvs,slack,routing --out build/signoff_eco_q1_pending``) marks each as open;
+its verdict is PARTIAL, since ``--only`` left the other checks out:
+
+.. code-block:: text
+
+    OPEN  lvs          6 of 7 items passed, 100 s
+    OPEN  slack        35 of 36 items passed, 247 s
+    OPEN  routing      4 of 7 items passed, 375 s
+    SIGNOFF PARTIAL tlp_order-eco_q1 (not signed off): 0 passed; open: routing, lvs, slack; not run: ...
 
 Not done in this round
 ----------------------
