@@ -68,7 +68,8 @@ East edge, to the switch core (147 pins, 0.625 ns in and out, 0.585 ns left to t
    * - ``egr_lane0[63:0]``
      - out
      - 64
-     - ``{stamp[11:0], descriptor[51:0]}`` of the grant on lane 0, older than lane 1
+     - ``{stamp[11:0], descriptor[51:0]}`` of the grant on lane 0, taken by the switch core ahead of
+       lane 1
    * - ``egr_lane1[63:0]``
      - out
      - 64
@@ -175,13 +176,16 @@ Credit return
 -------------
 
 A queue owes a header credit for each entry that leaves it, by grant from the queue or by park. A
-re-issue returns nothing, and a dropped header returns nothing. The owed credits of each queue go out on
-``ing_cr_count`` at up to 3 per cycle, in the order they were earned. The link layer adds the field's
-value to its credit for queue q at every edge.
+re-issue returns nothing, and a dropped header returns nothing. A credit earned by a grant or park in
+cycle t goes out on ``ing_cr_count`` in the cycle that starts at edge t + 2, behind the credits that its
+queue already owes, at up to 3 per cycle. The link layer adds the field's value to its credit for queue q
+at every edge.
 
 While the hold-back of a VC is set (STATUS bit 12 for VC0, bit 13 for VC1), its posted queue (0 or 3)
-returns nothing and keeps counting what it owes. The returns resume at up to 3 per cycle once the
-hold-back clears. The other queues are never held.
+returns nothing and keeps counting what it owes. The hold-back is set and cleared by the span of the
+VC's stamps, as tlp_order Specification, section Stamps and hold-back, defines it. The hold-back and its
+STATUS bit follow the span one cycle later, and the posted returns on ``ing_cr_count`` stop and resume
+one cycle after that. Once resumed, they go out at up to 3 per cycle. The other queues are never held.
 
 Grants
 ------
@@ -214,6 +218,9 @@ group parked. A header and an older posted write that holds it never leave in th
 
 Rate. When the pools have credit and no rule holds a head, the block takes two headers and grants two
 per cycle indefinitely, including a stream of posted writes to one queue with a backlog in its banks.
+A header behind others of its queue is taken by the switch core no later than one edge after the header
+two ahead of it in that queue, or at edge e + 4 of its own beat, whichever is later, while its pool has
+credit and no rule holds it.
 
 Registers
 ---------
@@ -338,7 +345,9 @@ CTRL back and then waits 4 clk_core cycles.
    * - Bits
      - Meaning
    * - 7:0
-     - bit q is set while queue q holds an entry
+     - bit q is set from edge e + 2 of the header written into empty queue q, where e is the edge at
+       which its ingress beat is taken, until the end of the cycle in which the queue's last entry is
+       granted or parks. A header between classification and its write into the queue does not set it.
    * - 11:8
      - bit 8 + g is set while scoreboard group g holds a record (groups of queues 0, 1, 3, 4)
    * - 12
@@ -370,7 +379,10 @@ CTRL back and then waits 4 clk_core cycles.
      -
      - 0
 
-ERROR is cleared by a core reset and held at 0 while the core sees CTRL.err_clear set.
+ERROR is cleared by a core reset and held at 0 while the core sees CTRL.err_clear set. A bit shows its
+event no later than 3 clk_core edges after the cycle of the event, as the counters do. For a drop that
+is stage C, as for the counters below, and for a pool overflow it is the cycle whose pool result passes
+the limit.
 
 COUNTERS n, at address 0x100 + 4n, are 32-bit, read only, clk_core domain, cleared by a core reset and
 wrapping from 0xFFFF_FFFF to 0:
@@ -399,7 +411,10 @@ wrapping from 0xFFFF_FFFF to 0:
    * - 40
      - dropped headers, both causes
 
-A counter shows an event no later than 3 clk_core edges after the cycle of the event.
+A counter shows an event no later than 3 clk_core edges after the cycle of the event. The cycle of an
+event is that of its stage, with the stages named as in tlp_order Specification, section Pipeline. It is
+stage C for a drop (the cycle that starts at the beat's edge e), stage Q for an enqueue (the cycle that
+starts at e + 1), and the arbitration cycle, stage A, for a grant, park, re-issue or held cycle.
 
 Timing relations
 ----------------
@@ -415,9 +430,9 @@ Timing relations
      - e + 4
    * - limit of the same latency
      - e + 6
-   * - the credit of an entry that leaves by grant appears on ``ing_cr_count`` at the earliest in the cycle
-       that starts at the edge at which the switch core takes that grant
-     - same edge
+   * - the credit of an entry that leaves by grant or park in cycle t appears on ``ing_cr_count`` at the
+       earliest (section Credit return) in the cycle that starts at edge
+     - t + 2, at which the switch core takes a grant of cycle t
    * - an update taken at edge k can pay for a grant that the switch core takes at edge
      - k + 3 or later
    * - a record parked in the cycle in which its entry left the queue, p, is taken by the switch core

@@ -291,7 +291,9 @@ Each VC keeps a 12-bit posted sequence ``psn_next``, set to 0 by reset. Within a
 stamped in order, lane 0 first. A posted header (code 0 or 1) takes ``psn_next`` as its stamp and
 increments it. Any other header of the VC takes ``psn_next`` as it stands at that header's turn, which is
 the number that the next posted header will take. UIO headers take a 12-bit count of their own, shared
-by queues 6 and 7, which is never compared. Dropped headers take no stamp.
+by queues 6 and 7 and also set to 0 by reset. Each UIO header that is not dropped takes the count as its
+stamp and increments it, lane 0 first. The UIO stamp shows on the grant lanes but is never compared.
+Dropped headers take no stamp.
 
 A posted header P is older than a header H of the same VC exactly when ``(H.stamp - P.stamp) mod 4096``
 lies in 1 to 2047. Stamps order a VC's headers against its posted writes only. Non-posted and completion
@@ -301,7 +303,9 @@ The comparison is exact while every live posted write of a VC lies less than 204
 ``psn_next``. The span of a VC is ``(psn_next - oldest live posted stamp) mod 4096``, where the oldest live
 posted write is the older of posted window entry 0 and the oldest parked posted record of the VC. The span
 is 0 when neither exists. When the span reaches 1792, the block holds back the header credit returns of
-the VC's posted queue. It keeps counting them and releases them once the span falls below 1792.
+the VC's posted queue. It keeps counting them and releases them once the span falls below 1792. The
+hold-back and its STATUS bit follow the span one cycle later, and the posted returns stop and resume one
+cycle after that.
 
 The threshold follows from the margin. Once the returns stop, the link layer can still send only the
 posted headers for which it holds a credit, and no more than 128 posted credits of one queue exist. One
@@ -458,9 +462,9 @@ grant never spend one credit. The record is marked in flight at selection, so it
 A re-issued record returns no credit to the link layer, since its entry already did so when it parked.
 
 Starvation. A group counts the cycles in which its head record is valid and not in flight, starting from
-zero when the record becomes head. From the cycle after the count reaches 256, the group's queue is
-starved. It grants no head and parks nothing until the record has left. Its pool can then only grow, so
-the parked record is eventually paid for once the switch core returns credit.
+zero when the record becomes head. The group's queue is starved from the cycle after the 256th such
+cycle until the record leaves. A starved queue grants no head and parks nothing. Its pool can then only
+grow, so the parked record is eventually paid for once the switch core returns credit.
 
 Credit pools and returns
 ------------------------
