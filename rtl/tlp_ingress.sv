@@ -74,14 +74,15 @@ module tlp_ingress (
   logic [1:0][11:0] park_span;
 
   // Take ingress beats
+  // The ready follows the region reset itself, so that it falls and rises at the edge at which the reset changes.
+  assign ing_ready = !rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ing_ready <= 1'b0;
       port_valid <= 2'b00;
     end else begin
-      ing_ready <= 1'b1;
-      port_valid[0] <= ing_valid[0] && ing_ready;
-      port_valid[1] <= ing_valid[1] && ing_valid[0] && ing_ready;
+      port_valid[0] <= ing_valid[0];
+      port_valid[1] <= ing_valid[1] && ing_valid[0];
     end
   end
 

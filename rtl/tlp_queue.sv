@@ -63,22 +63,34 @@ module tlp_queue #(
   logic [1:0][5:0]              bank_waddr;
   logic [1:0][63:0]             bank_wdata;
 
-  // Occupancy and write routing
+  // Occupancy and write routing, one outcome per pop count
   logic [1:0]                   write_count;
   logic [3:0]                   occupancy;
   logic [3:0]                   room;
-  logic                         write_fits;
-  logic                         write_direct;
-  logic                         direct_fits;
-  logic                         write_delay;
-  logic [1:0]                   bank_write_count;
+  logic [2:0]                   write_fits;
+  logic [2:0]                   write_direct;
+  logic [2:0]                   direct_fits;
+  logic [2:0]                   write_delay;
+  logic [2:0][1:0]              bank_write_count;
   logic                         wdata_load;
-  logic [1:0]                   fetch;
+  logic [2:0][1:0]              fetch;
   logic [8:0]                   held_count;
-  logic [3:0]                   bank_low_sum;
+  logic [2:0][3:0]              bank_low_sum;
   logic [5:0]                   bank_high_up;
   logic [5:0]                   bank_high_down;
+  logic [2:0][7:0]              bank_count_option;
+  logic [2:0][1:0]              bank_wen_option;
+  logic [2:0][1:0]              bank_ren_option;
+  logic [2:0][6:0]              bank_write_pointer_option;
+  logic [2:0][6:0]              bank_read_pointer_option;
+  logic [2:0][1:0]              delay_count_option;
   logic [7:0]                   bank_count_next;
+  logic [1:0]                   bank_wen_next;
+  logic [1:0]                   bank_ren_next;
+  logic [6:0]                   bank_write_pointer_next;
+  logic [6:0]                   bank_read_pointer_next;
+  logic [1:0]                   fetch_next;
+  logic [1:0]                   delay_count_next;
 
   // Arrivals in sequence order
   logic [63:0]                  return_older;
@@ -94,15 +106,15 @@ module tlp_queue #(
   logic [15:0]                  direct_occupancy_decoded;
   logic [15:0]                  direct_arrival_decoded;
   logic [15:0]                  delayed_arrival_decoded;
-  logic [15:0]                  arrival_decoded;
+  logic [2:0][15:0]             arrival_decoded;
   logic [15:0]                  free_decoded;
 
   // Window candidates
   logic [SEQUENCE_DEPTH-1:0][63:0] sequence_entry;
-  logic [15:0]                  sequence_decoded;
+  logic [2:0][15:0]             sequence_decoded;
   logic [15:0]                  fill_decoded;
-  logic [15:0]                  ring_in_decoded;
-  logic [15:0]                  ring_total_decoded;
+  logic [2:0][15:0]             ring_in_decoded;
+  logic [2:0][15:0]             ring_total_decoded;
   logic [2:0][2:0]              moved_decoded;
   logic [2:0][2:0]              stage_read_step;
   logic [2:0][HEAD_DEPTH-1:0][63:0] window_entry_option;
@@ -113,6 +125,8 @@ module tlp_queue #(
   logic [HEAD_DEPTH-1:0]        window_valid_next;
   logic [2:0]                   stage_read_next;
   logic [2:0]                   stage_count_next;
+  logic [2:0][STAGE_DEPTH-1:0]  stage_load_option;
+  logic [2:0][2:0]              stage_write_option;
   logic                         pop_none;
   logic                         pop_one;
   logic                         pop_two;
@@ -196,11 +210,11 @@ module tlp_queue #(
     return excess;
   endfunction
 
-  // Mark occupancies that leave room for a write count
-  function automatic logic [15:0] room_mask(input logic [1:0] count);
+  // Mark occupancies that leave room for a write count once a pop count has left
+  function automatic logic [15:0] room_mask(input logic [1:0] count, input int pops);
     logic [15:0] mask;
     for (int v = 0; v < 16; v++) begin
-      mask[v] = {2'b00, count} <= 4'(FLOP_ENTRIES - 4'(v));
+      mask[v] = int'(count) + v <= int'(FLOP_ENTRIES) + pops;
     end
     return mask;
   endfunction
@@ -225,43 +239,69 @@ module tlp_queue #(
   assign return_decoded = decode({2'b00, return_count});
   assign direct_occupancy_decoded = decoded_sum(decoded_sum(window_decoded, stage_decoded), return_decoded);
 
-  // Route writes
+  // Route writes for each pop count
   // A write goes to the flops only while the banks are empty. While a read is in flight it waits
   // one cycle in the write data registers, so that it lands behind the read and no bank round trip
   // can leave the window empty. A direct write needs an empty read pipeline, so its room test is a
   // table of the window, staging and return counts alone, and the staging results do not wait for
-  // the occupancy sum.
-  assign direct_fits = (direct_occupancy_decoded & room_mask(write_count)) != 16'd0;
-  assign write_fits = {2'b00, write_count} <= room;
-  assign write_direct = bank_count == 8'd0 && fetch_count == 2'd0 && delay_count == 2'd0 && direct_fits;
-  assign write_delay = bank_count == 8'd0 && (fetch_count != 2'd0 || delay_count != 2'd0) && write_fits;
-  assign bank_write_count = (write_direct || write_delay) ? 2'd0 : write_count;
-  assign wdata_load = write_count != 2'd0 && !write_direct;
-
-  // Decide fetch from registered occupancy
+  // the occupancy sum. The entries granted in this cycle leave the flops at its end, so room is
+  // judged once for each pop count, and the pop count picks the outcome at the end of the cycle.
   always_comb begin
-    fetch = 2'd0;
-    if (bank_count != 8'd0 && room != 4'd0) begin
-      fetch = 2'd1;
+    for (int p = 0; p < 3; p++) begin
+      direct_fits[p] = (direct_occupancy_decoded & room_mask(write_count, p)) != 16'd0;
+      write_fits[p] = {2'b00, write_count} <= room + 4'(p);
+      write_direct[p] = bank_count == 8'd0 && fetch_count == 2'd0 && delay_count == 2'd0 && direct_fits[p];
+      write_delay[p] = bank_count == 8'd0 && (fetch_count != 2'd0 || delay_count != 2'd0) && write_fits[p];
+      bank_write_count[p] = (write_direct[p] || write_delay[p]) ? 2'd0 : write_count;
+      delay_count_option[p] = write_delay[p] ? write_count : 2'd0;
     end
-    if (bank_count > 8'd1 && room > 4'd1) begin
-      fetch = 2'd2;
+  end
+
+  // Load the write data registers for every write
+  // A direct write leaves them unused, and a bank write in flight has been sampled by the macro at the
+  // same edge, so the load needs no pop count.
+  assign wdata_load = write_count != 2'd0;
+
+  // Decide fetch for each pop count
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      fetch[p] = 2'd0;
+      if (bank_count != 8'd0 && room + 4'(p) != 4'd0) begin
+        fetch[p] = 2'd1;
+      end
+      if (bank_count > 8'd1 && room + 4'(p) > 4'd1) begin
+        fetch[p] = 2'd2;
+      end
     end
   end
 
   // Step bank count by writes less fetches
   // Both counts settle late, so the upper six bits are prepared for a carry, a borrow and neither,
   // and the sum of the two low bits picks one.
-  assign bank_low_sum = {2'b00, bank_count[1:0]} + {2'b00, bank_write_count} - {2'b00, fetch};
   assign bank_high_up = bank_count[7:2] + 6'd1;
   assign bank_high_down = bank_count[7:2] - 6'd1;
 
   always_comb begin
-    case (bank_low_sum[3:2])
-      2'b01: bank_count_next = {bank_high_up, bank_low_sum[1:0]};
-      2'b11: bank_count_next = {bank_high_down, bank_low_sum[1:0]};
-      default: bank_count_next = {bank_count[7:2], bank_low_sum[1:0]};
-    endcase
+    for (int p = 0; p < 3; p++) begin
+      bank_low_sum[p] = {2'b00, bank_count[1:0]} + {2'b00, bank_write_count[p]} - {2'b00, fetch[p]};
+      case (bank_low_sum[p][3:2])
+        2'b01: bank_count_option[p] = {bank_high_up, bank_low_sum[p][1:0]};
+        2'b11: bank_count_option[p] = {bank_high_down, bank_low_sum[p][1:0]};
+        default: bank_count_option[p] = {bank_count[7:2], bank_low_sum[p][1:0]};
+      endcase
+    end
+  end
+
+  // Prepare bank enables and pointers for each pop count
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      bank_wen_option[p][0] = bank_write_count[p] == 2'd2 || (bank_write_count[p] == 2'd1 && !bank_write_pointer[0]);
+      bank_wen_option[p][1] = bank_write_count[p] == 2'd2 || (bank_write_count[p] == 2'd1 && bank_write_pointer[0]);
+      bank_ren_option[p][0] = fetch[p] == 2'd2 || (fetch[p] == 2'd1 && !bank_read_pointer[0]);
+      bank_ren_option[p][1] = fetch[p] == 2'd2 || (fetch[p] == 2'd1 && bank_read_pointer[0]);
+      bank_write_pointer_option[p] = bank_write_pointer + {5'd0, bank_write_count[p]};
+      bank_read_pointer_option[p] = bank_read_pointer + {5'd0, fetch[p]};
+    end
   end
 
   // Register bank write inputs
@@ -269,13 +309,12 @@ module tlp_queue #(
     if (rst) begin
       bank_wen <= 2'b00;
     end else begin
-      bank_wen[0] <= bank_write_count == 2'd2 || (bank_write_count == 2'd1 && !bank_write_pointer[0]);
-      bank_wen[1] <= bank_write_count == 2'd2 || (bank_write_count == 2'd1 && bank_write_pointer[0]);
+      bank_wen <= bank_wen_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bank_write_count != 2'd0) begin
+    if (write_count != 2'd0) begin
       bank_waddr[0] <= bank_write_pointer[6:1] + {5'd0, bank_write_pointer[0]};
       bank_waddr[1] <= bank_write_pointer[6:1];
     end
@@ -293,13 +332,12 @@ module tlp_queue #(
     if (rst) begin
       bank_ren <= 2'b00;
     end else begin
-      bank_ren[0] <= fetch == 2'd2 || (fetch == 2'd1 && !bank_read_pointer[0]);
-      bank_ren[1] <= fetch == 2'd2 || (fetch == 2'd1 && bank_read_pointer[0]);
+      bank_ren <= bank_ren_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch != 2'd0) begin
+    if (bank_count != 8'd0) begin
       bank_raddr[0] <= bank_read_pointer[6:1] + {5'd0, bank_read_pointer[0]};
       bank_raddr[1] <= bank_read_pointer[6:1];
     end
@@ -318,14 +356,14 @@ module tlp_queue #(
       delay_count <= 2'd0;
       delay_first <= 1'b0;
     end else begin
-      bank_write_pointer <= bank_write_pointer + {5'd0, bank_write_count};
-      bank_read_pointer <= bank_read_pointer + {5'd0, fetch};
+      bank_write_pointer <= bank_write_pointer_next;
+      bank_read_pointer <= bank_read_pointer_next;
       bank_count <= bank_count_next;
-      fetch_count <= fetch;
+      fetch_count <= fetch_next;
       fetch_first <= bank_read_pointer[0];
       return_count <= fetch_count;
       return_first <= fetch_first;
-      delay_count <= write_delay ? write_count : 2'd0;
+      delay_count <= delay_count_next;
       delay_first <= bank_write_pointer[0];
     end
   end
@@ -353,7 +391,12 @@ module tlp_queue #(
   // Count arrivals of each write case
   assign direct_arrival_decoded = decoded_sum(return_decoded, decode({2'b00, write_count}));
   assign delayed_arrival_decoded = decoded_sum(return_decoded, decode({2'b00, delay_count}));
-  assign arrival_decoded = write_direct ? direct_arrival_decoded : delayed_arrival_decoded;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      arrival_decoded[p] = write_direct[p] ? direct_arrival_decoded : delayed_arrival_decoded;
+    end
+  end
 
   always_comb begin
     arrival_entry[0] = late_older;
@@ -403,26 +446,35 @@ module tlp_queue #(
     end
   end
 
-  assign sequence_decoded = decoded_sum(decoded_sum(window_decoded, stage_decoded), arrival_decoded);
-
   // Split arrivals between window and staging
-  // The window takes arrivals only while staging is empty.
+  // The window takes arrivals only while staging is empty. The pop counts differ in their arrivals
+  // only when the flop part holds seven or eight entries, so staging is then full behind a full
+  // window, the window takes none, and one fill count serves all three.
   assign free_decoded = stage_count == 3'd0 ? decode(4'(HEAD_DEPTH) - {2'b00, window_count}) : decode(4'd0);
-  assign ring_in_decoded = decoded_excess(arrival_decoded, free_decoded);
-  assign ring_total_decoded = decoded_sum(stage_decoded, ring_in_decoded);
-  assign fill_decoded = decoded_least(arrival_decoded, free_decoded);
+  assign fill_decoded = decoded_least(arrival_decoded[0], free_decoded);
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      sequence_decoded[p] = decoded_sum(decoded_sum(window_decoded, stage_decoded), arrival_decoded[p]);
+      ring_in_decoded[p] = decoded_excess(arrival_decoded[p], free_decoded);
+      ring_total_decoded[p] = decoded_sum(stage_decoded, ring_in_decoded[p]);
+    end
+  end
 
   // Write arrivals into staging
   // Every arrival that the window cannot take without a pop is written here. A pop then takes it
-  // from the arrival itself and steps the read index past its slot, so the write never waits for
-  // the pop count.
+  // from the arrival itself and steps the read index past its slot. The slots past the staging
+  // entries are loaded for each pop count, and with one or two pops they may be the staging heads
+  // that move into the window at the same edge.
   always_comb begin
     logic [2:0]  offset;
     logic [15:0] above;
     for (int s = 0; s < STAGE_DEPTH; s++) begin
       offset = ring_distance(stage_write, 3'(s));
       above = 16'hfffe << offset;
-      stage_load[s] = (ring_in_decoded & above) != 16'd0;
+      for (int p = 0; p < 3; p++) begin
+        stage_load_option[p][s] = (ring_in_decoded[p] & above) != 16'd0;
+      end
       stage_data[s] = '0;
       for (int j = 0; j < 4; j++) begin
         stage_data[s] = stage_data[s] | ({64{fill_decoded[2'(3'(j) - offset)]}} & arrival_entry[j]);
@@ -449,9 +501,11 @@ module tlp_queue #(
 
   // Step the write index past the staged arrivals
   always_comb begin
-    stage_write_next = 3'd0;
-    for (int k = 0; k < 8; k++) begin
-      stage_write_next = stage_write_next | ({3{ring_in_decoded[k]}} & ring_add(stage_write, 3'(k)));
+    for (int p = 0; p < 3; p++) begin
+      stage_write_option[p] = 3'd0;
+      for (int k = 0; k < 8; k++) begin
+        stage_write_option[p] = stage_write_option[p] | ({3{ring_in_decoded[p][k]}} & ring_add(stage_write, 3'(k)));
+      end
     end
   end
 
@@ -468,9 +522,9 @@ module tlp_queue #(
     for (int p = 0; p < 3; p++) begin
       for (int m = 0; m < 3; m++) begin
         if (m < p) begin
-          moved_decoded[p][m] = ring_total_decoded[m];
+          moved_decoded[p][m] = ring_total_decoded[p][m];
         end else if (m == p) begin
-          moved_decoded[p][m] = (ring_total_decoded & (16'hffff << p)) != 16'd0;
+          moved_decoded[p][m] = (ring_total_decoded[p] & (16'hffff << p)) != 16'd0;
         end else begin
           moved_decoded[p][m] = 1'b0;
         end
@@ -486,18 +540,19 @@ module tlp_queue #(
     for (int p = 0; p < 3; p++) begin
       for (int i = 0; i < HEAD_DEPTH; i++) begin
         window_entry_option[p][i] = sequence_entry[i + p];
-        window_valid_option[p][i] = (sequence_decoded >> (i + p + 1)) != 16'd0;
+        window_valid_option[p][i] = (sequence_decoded[p] >> (i + p + 1)) != 16'd0;
       end
       stage_read_option[p] = 3'd0;
       for (int m = 0; m < 3; m++) begin
         stage_read_option[p] = stage_read_option[p] | ({3{moved_decoded[p][m]}} & stage_read_step[m]);
       end
-      stage_count_option[p] = encode(decoded_excess(ring_total_decoded, decode(4'(p))));
+      stage_count_option[p] = encode(decoded_excess(ring_total_decoded[p], decode(4'(p))));
     end
   end
 
   // Select by the late pop count
-  // The pop count arrives at the end of the arbitration loop, so it only drives this last AND-OR level.
+  // The pop count arrives at the end of the arbitration loop, so it only drives this last AND-OR level,
+  // for the window and staging, the bank enables, pointers and count, and the reads and writes in flight.
   assign pop_none = pop == 2'd0;
   assign pop_one = pop == 2'd1;
   assign pop_two = pop == 2'd2;
@@ -509,6 +564,15 @@ module tlp_queue #(
     window_valid_next = ({HEAD_DEPTH{pop_none}} & window_valid_option[0]) | ({HEAD_DEPTH{pop_one}} & window_valid_option[1]) | ({HEAD_DEPTH{pop_two}} & window_valid_option[2]);
     stage_read_next = ({3{pop_none}} & stage_read_option[0]) | ({3{pop_one}} & stage_read_option[1]) | ({3{pop_two}} & stage_read_option[2]);
     stage_count_next = ({3{pop_none}} & stage_count_option[0]) | ({3{pop_one}} & stage_count_option[1]) | ({3{pop_two}} & stage_count_option[2]);
+    stage_write_next = ({3{pop_none}} & stage_write_option[0]) | ({3{pop_one}} & stage_write_option[1]) | ({3{pop_two}} & stage_write_option[2]);
+    stage_load = ({STAGE_DEPTH{pop_none}} & stage_load_option[0]) | ({STAGE_DEPTH{pop_one}} & stage_load_option[1]) | ({STAGE_DEPTH{pop_two}} & stage_load_option[2]);
+    bank_count_next = ({8{pop_none}} & bank_count_option[0]) | ({8{pop_one}} & bank_count_option[1]) | ({8{pop_two}} & bank_count_option[2]);
+    bank_wen_next = ({2{pop_none}} & bank_wen_option[0]) | ({2{pop_one}} & bank_wen_option[1]) | ({2{pop_two}} & bank_wen_option[2]);
+    bank_ren_next = ({2{pop_none}} & bank_ren_option[0]) | ({2{pop_one}} & bank_ren_option[1]) | ({2{pop_two}} & bank_ren_option[2]);
+    bank_write_pointer_next = ({7{pop_none}} & bank_write_pointer_option[0]) | ({7{pop_one}} & bank_write_pointer_option[1]) | ({7{pop_two}} & bank_write_pointer_option[2]);
+    bank_read_pointer_next = ({7{pop_none}} & bank_read_pointer_option[0]) | ({7{pop_one}} & bank_read_pointer_option[1]) | ({7{pop_two}} & bank_read_pointer_option[2]);
+    fetch_next = ({2{pop_none}} & fetch[0]) | ({2{pop_one}} & fetch[1]) | ({2{pop_two}} & fetch[2]);
+    delay_count_next = ({2{pop_none}} & delay_count_option[0]) | ({2{pop_one}} & delay_count_option[1]) | ({2{pop_two}} & delay_count_option[2]);
   end
 
   always_ff @(posedge clk) begin
@@ -549,5 +613,6 @@ module tlp_queue #(
   staging_behind_window: assert property (@(posedge clk) disable iff (rst) stage_count == 3'd0 || window_valid[HEAD_DEPTH-1]);
   capacity_kept: assert property (@(posedge clk) disable iff (rst) held_count + {7'd0, write_count} <= 9'd128);
   flops_kept: assert property (@(posedge clk) disable iff (rst) occupancy <= FLOP_ENTRIES);
+  fill_shared: assert property (@(posedge clk) disable iff (rst) decoded_least(arrival_decoded[2], free_decoded) == fill_decoded);
 
 endmodule

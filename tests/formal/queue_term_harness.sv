@@ -89,7 +89,8 @@ module queue_term_harness #(
   // more, can then never be set.
   always_comb begin
     if (CHECK == 2 && !first_step) begin
-      ring_in_within_four: assert ((u_queue.ring_in_decoded >> 5) == 16'd0);
+      ring_in_within_four: assert ((u_queue.ring_in_decoded[0] >> 5) == 16'd0 && (u_queue.ring_in_decoded[1] >> 5) == 16'd0
+                                   && (u_queue.ring_in_decoded[2] >> 5) == 16'd0);
     end
   end
 
@@ -98,8 +99,8 @@ module queue_term_harness #(
   always_comb begin
     case (CHECK)
       3:       reached = u_queue.return_decoded[2] && u_queue.delay_count == 2'd2;
-      4:       reached = u_queue.ring_in_decoded[4];
-      5:       reached = u_queue.stage_decoded[4] && u_queue.ring_in_decoded[2];
+      4:       reached = u_queue.ring_in_decoded[0][4];
+      5:       reached = u_queue.stage_decoded[4] && u_queue.ring_in_decoded[0][2];
       default: reached = 1'b0;
     endcase
   end
