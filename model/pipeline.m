@@ -659,6 +659,7 @@ ruleset k0: Kind; k1: Kind; give: Give do
     reg_fetched: array [Class] of 0..FLOPS;
     reg_delayed: array [Class] of 0..FLOPS;
     reg_bank: array [Class] of Count;
+    room: array [Class] of 0..FLOPS;
     arriving: array [Class] of 0..2;
     route: array [Class] of Route;
     zero_next: array [Bucket] of boolean;
@@ -840,7 +841,13 @@ ruleset k0: Kind; k1: Kind; give: Give do
       undefine issue[1].class;
     end;
 
-    -- Fetch from the banks on registered occupancy only
+    -- Count flop room after this cycle's pops
+    -- A parked entry 0 counts as a pop, because it leaves the flops at the same edge.
+    for q: Class do
+      room[q] := FLOPS - reg_slots[q] + left[q];
+    end;
+
+    -- Fetch from the banks into the room after pops
     for q: Class do
       for j: 0..FLOPS-1 do
         if j < store[q].slots then
@@ -852,13 +859,13 @@ ruleset k0: Kind; k1: Kind; give: Give do
         end;
       end;
       fetch := 0;
-      if reg_bank[q] > 0 & reg_slots[q] < FLOPS then
+      if reg_bank[q] > 0 & room[q] > 0 then
         fetch := 2;
         if reg_bank[q] < fetch then
           fetch := reg_bank[q];
         end;
-        if FLOPS - reg_slots[q] < fetch then
-          fetch := FLOPS - reg_slots[q];
+        if room[q] < fetch then
+          fetch := room[q];
         end;
       end;
       for j: 0..1 do
@@ -869,7 +876,7 @@ ruleset k0: Kind; k1: Kind; give: Give do
       end;
     end;
 
-    -- Route the stage Q headers of each queue together
+    -- Route the stage Q headers of each queue together, on room after pops
     for l: 0..1 do
       if c_stage[l].kind != NO_HEADER then
         c := kind_class(c_stage[l].kind);
@@ -878,7 +885,7 @@ ruleset k0: Kind; k1: Kind; give: Give do
     end;
     for q: Class do
       route[q] := TO_BANK;
-      if reg_bank[q] = 0 & reg_slots[q] + arriving[q] <= FLOPS then
+      if reg_bank[q] = 0 & arriving[q] <= room[q] then
         if reg_fetched[q] = 0 & reg_delayed[q] = 0 then
           route[q] := TO_FLOPS;
         else
