@@ -12,9 +12,6 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Hold the scan multiplexers in shift and the clock gates open, as the tester does for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads of the abutted neighbours
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -69,10 +66,17 @@ set_output_delay {*}$bus_edge -max 1800 [get_ports {scan_out[7]}]
 set_output_delay {*}$bus_edge -min 0 [get_ports {scan_out[7]}]
 
 # The enable reaches both domains
+# scan_en is left free in this mode, so that its tree to every SE pin is timed against its budget from the clock of
+# the pin's register. The functional paths are then timed at the shift period as well.
 set_input_delay {*}$core_edge -max 1800 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$bus_edge -max 1800 -add_delay [get_ports scan_en]
 set_input_delay {*}$bus_edge -min 0 -add_delay [get_ports scan_en]
+
+# The tester changes scan_en only between whole shift cycles of both clocks, so its budget from one clock to the
+# other domain's registers is the shift period, not the crossing bound below.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # Core reset
 # rst_core_n is asynchronous and enters through its synchronizer, so it is bounded by one core period and has no hold check.
