@@ -19,7 +19,6 @@ FREEZE_CORE_UM = (1.728, 1.08, 214.866, 134.46)
 TOP_LAYER = "M7"
 RESERVED_SHARE = 1.0 / 3.0
 FEED_PITCH_UM = 40.0
-FEED_TOLERANCE_UM = 4.0
 MACRO_EDGE_TOLERANCE_UM = 2.0
 
 # Macro rows, queues west to east
@@ -54,9 +53,21 @@ FLOW_SETTINGS = [
 ]
 
 failures = []
+open_items = {}
+open_seen = set()
 
 
+# Report a check, and hold a listed open item to failing
+# An item listed as open that passes is a failure too, so that its listing cannot outlive the miss.
 def report(name, passed, text):
+    if name in open_items:
+        open_seen.add(name)
+        if passed:
+            print(f"FAIL {name}: {text} (listed as open, but it passes; remove the listing)", flush=True)
+            failures.append(name)
+        else:
+            print(f"OPEN {name}: {text} (listed miss: {open_items[name]})", flush=True)
+        return
     print(f"{'PASS' if passed else 'FAIL'} {name}: {text}", flush=True)
     if not passed:
         failures.append(name)
@@ -432,19 +443,22 @@ def check_feed_points(block, dbu, signoff_config):
                f"{len(points)} points, {len(straps)} {TOP_LAYER} straps"
                + (f", off a strap: {off_strap[:3]}" if off_strap else ""))
 
-        xs = sorted({round(x, 1) for _, x, _ in points})
-        ys = sorted({round(y, 1) for _, _, y in points})
+        # Judge the pitch in database units, exactly
+        xs = sorted({round(x * dbu) for _, x, _ in points})
+        ys = sorted({round(y * dbu) for _, _, y in points})
+        pitch = round(FEED_PITCH_UM * dbu)
         gaps = [b - a for a, b in zip(xs, xs[1:])] + [b - a for a, b in zip(ys, ys[1:])]
-        edges = [xs[0] - die.xMin() / dbu, die.xMax() / dbu - xs[-1], ys[0] - die.yMin() / dbu, die.yMax() / dbu - ys[-1]]
-        pitch_ok = bool(gaps) and all(abs(gap - FEED_PITCH_UM) <= FEED_TOLERANCE_UM for gap in gaps)
-        edge_ok = all(edge <= FEED_PITCH_UM for edge in edges)
+        edges = [xs[0] - die.xMin(), die.xMax() - xs[-1], ys[0] - die.yMin(), die.yMax() - ys[-1]]
+        pitch_ok = bool(gaps) and all(gap == pitch for gap in gaps)
+        edge_ok = all(edge <= pitch for edge in edges)
         report(f"feed points {rail} pitch", pitch_ok and edge_ok,
-               f"{len(xs)} columns by {len(ys)} rows, gaps {min(gaps, default=0):.1f} to {max(gaps, default=0):.1f} um, "
-               f"widest edge margin {max(edges):.1f} um, target {FEED_PITCH_UM:.0f} um")
+               f"{len(xs)} columns by {len(ys)} rows, gaps {min(gaps, default=0) / dbu:.3f} to "
+               f"{max(gaps, default=0) / dbu:.3f} um, widest edge margin {max(edges) / dbu:.3f} um, "
+               f"target {FEED_PITCH_UM:.3f} um")
 
         rows_hit = 0
         for row in (sorted(banks, key=lambda inst: inst.getBBox().yMax())[-8:], sorted(banks, key=lambda inst: inst.getBBox().yMin())[:8]):
-            if row and any(min(inst.getBBox().yMin() for inst in row) / dbu <= y <= max(inst.getBBox().yMax() for inst in row) / dbu for y in ys):
+            if row and any(min(inst.getBBox().yMin() for inst in row) <= y <= max(inst.getBBox().yMax() for inst in row) for y in ys):
                 rows_hit += 1
         report(f"feed points {rail} macro rows", rows_hit == 2, f"feed rows through {rows_hit} of 2 macro rows")
 
@@ -619,10 +633,13 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--signoff", required=True, help="the sign-off configuration with [power] sources")
     parser.add_argument("--stage", choices=["floorplan", "global", "detailed"], default="global")
+    parser.add_argument("--open", nargs=2, action="append", default=[], metavar=("CHECK", "REASON"),
+                        help="a check listed as an open miss, with its reason; it must fail")
     parser.add_argument("make_args", nargs="*", help="VAR=VALUE settings that the flow gets on make's command line")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.def_file} at the {args.stage} stage", flush=True)
+    open_items.update(dict(args.open))
     settings = read_flow_settings(args.config, args.make_args, FLOW_SETTINGS)
     db, block = load_design(settings, args.def_file)
     dbu = block.getDbUnitsPerMicron()
@@ -638,9 +655,16 @@ def main():
     check_feed_points(block, dbu, args.signoff)
     check_scan(block, args.stage)
 
+    unknown = sorted(set(open_items) - open_seen)
+    if unknown:
+        report("open items", False, f"no check of this name: {', '.join(unknown)}")
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} checks failed: {', '.join(failures)}", flush=True)
         sys.exit(1)
+    if open_seen:
+        print(f"check_floorplan: OPEN, every other check passes, {len(open_seen)} listed misses: "
+              f"{', '.join(sorted(open_seen))}", flush=True)
+        return
     print("check_floorplan: PASS", flush=True)
 
 
