@@ -519,6 +519,68 @@ release was built.
      - The trace passes the kit's clock inverters too.
      - Run 35
 
+Corrections after release 2.1
+-----------------------------
+
+These faults were found in release 2.1's behaviour and targets after its release, by working cases through
+the RTL, the constraints and the floorplan check against the requirements. Each fix went into one new layout
+(Run 41).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1, ready at reset
+     - ``ing_ready`` was a register loaded from the ingress region's reset, so it fell one clk_core edge
+       after the region entered reset. A beat with ``ing_valid[0]`` high at that edge was taken and
+       dropped under the reset, and on release the ingress refused beats for one cycle while its logic was
+       out of reset.
+     - medium
+     - ``ing_ready`` is the inverted region reset, as ``egr_cu_ready`` is, so both change at one edge.
+     - every testbench run checks that both readies change at one edge
+   * - C2, refill
+     - A queue holding seven flop entries when its credit came, then fed two headers a cycle, sent its
+       first stream pair to a bank, because room was judged from the registered count, which still held
+       the two entries granted in that cycle. The bank round trip brought the pair to the window a cycle
+       after the seven ahead had left, and one grant slot was lost (also from nine and eleven entries).
+     - medium
+     - Every routing and fetch decision is prepared for none, one and two entries leaving, and the
+       queue's pop count picks the outcome at the end of the cycle. The queue's logic grows, and the
+       placed block's utilization goes from 47.8% to 49.2%, past the floorplan check's band (listed).
+     - ``+test=latency`` streams into every queue from depths 2 to 12; queue term proofs; pipeline model
+   * - C3, scan_en
+     - The shift mode held ``scan_en`` at 1 by case analysis, so its 1.8 ns input delays started no path,
+       and its tree to every SE pin had no setup or hold check in any scene, nor at the chip top through
+       the hand-off constraints.
+     - medium
+     - The shift mode leaves ``scan_en`` free and times its tree from clk_core to the SE pin of every
+       clk_core register and clock gate. The 68 SE pins of the hclk registers keep the case analysis and
+       are not timed: from either clock the other domain's pins form a crossing, which sign-off bounds by
+       one core period, and no such bound can hold a 1.8 ns input delay (listed in the README).
+     - sign-off's slack check in the shift mode at SS, TT and FF (Run 41)
+   * - C4, feed pitch
+     - The feed points stand 43.008 um apart in x, while the requirements give a 40 um pitch. The
+       floorplan check passed any gap from 36 to 44 um.
+     - low
+     - None possible with the chip top's stripes: five columns at an exact 40 um pitch take stripe phases
+       that span 57 of the 84 tracks of a period, more than the 56 free ones. The check judges the pitch
+       exactly and reports the miss as listed.
+     - floorplan check (OPEN on both rails)
+   * - C5, bank path at one a cycle
+     - After a backlog of nine or more entries, a stream of one header a cycle keeps the queue writing one
+       bank entry in every cycle in which it fetches one, so every header goes through a bank and is taken
+       at e + 7, three edges later than a direct write, until the stream pauses. Release 2.1 behaves the
+       same, and from a backlog of eight too.
+     - low
+     - None in the RTL: the rate holds and the requirements bound the latency from an empty queue alone.
+       tlp_order Interface, section Grants, states the latency of each path.
+     - a queue-level and a port-level probe outside the testbench (Run 41)
+
 Proposals not taken
 -------------------
 

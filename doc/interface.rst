@@ -218,9 +218,18 @@ group parked. A header and an older posted write that holds it never leave in th
 
 Rate. When the pools have credit and no rule holds a head, the block takes two headers and grants two
 per cycle indefinitely, including a stream of posted writes to one queue with a backlog in its banks.
-A header behind others of its queue is taken by the switch core no later than one edge after the header
-two ahead of it in that queue, or at edge e + 4 of its own beat, whichever is later, while its pool has
-credit and no rule holds it.
+While a queue takes two headers a cycle, its pool has credit, no rule holds its heads and no other queue
+competes for the grant lanes, a header behind others of the queue is taken by the switch core no later
+than one edge after the header two ahead of it in that queue, or at edge e + 4 of its own beat, whichever
+is later.
+
+A header that finds entries of its queue in the banks, or that would leave more than eight entries in the
+queue's flops after the cycle's grants, goes through a bank and is taken three edges later than a header
+written straight into the flops. One that meets the queue's last bank read in flight waits a cycle in the
+bank's write registers and is taken one edge later. A queue fed one header a cycle behind a backlog stays
+on the bank path, since it writes a bank entry in every cycle in which it fetches one, so its headers are
+taken at e + 7 until the stream pauses. After a pause of one cycle they are taken at e + 5, and after two
+they return to e + 4.
 
 Registers
 ---------
@@ -446,8 +455,9 @@ Timing relations
    * - a read of STATUS, ERROR or a counter ends within, after its address phase, including the first
        read after ``hresetn`` or an abort
      - 16 hclk cycles
-   * - ``ing_ready`` and ``egr_cu_ready`` go low after ``rst_core_n`` falls, and high after it rises,
-       within
+   * - ``ing_ready`` and ``egr_cu_ready`` go low together after ``rst_core_n`` falls, and high together
+       after it rises, at one clk_core edge (the fifth, or the sixth when the synchronizer's first stage
+       resolves late), within
      - 7 clk_core edges
 
 Meeting cases

@@ -219,7 +219,8 @@ oldest, followed by a staging buffer of ``8 - HEAD_DEPTH`` entries. The arbiter 
 and 1 straight from their flops.
 
 Writes. Each header of a beat that reaches stage Q is stored by one of three rules, judged for the
-beat as a whole from registered state:
+beat as a whole from registered state and the number of entries that the queue grants or parks in the
+same cycle:
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +240,11 @@ beat as a whole from registered state:
        different banks
 
 A flop slot counts as taken while it holds an entry, or is reserved for a bank read in flight or for a
-waiting header. Room is judged from the registered count, which still counts the entries granted in the
-current cycle. Entries leave strictly in order, flops first, then banks.
+waiting header. Room is the registered count of free slots plus the entries that leave the flops in the
+current cycle, since those slots are free at its end. The number that leave comes at the end of the
+arbitration loop, so each rule is evaluated from registers for none, one and two leaving, and the number
+picks the outcome in the last gate level before the registers, as it does for the window. Entries leave
+strictly in order, flops first, then banks.
 
 The middle rule answers a case that a search of the queue counts and the pipeline model both found. With
 the rule first planned (flops while no entry
@@ -251,9 +255,9 @@ pass that write. A search of the queue counts gave the same case. With the middl
 lands behind the read data, one cycle later than a direct write, and the flop part never empties while
 the queue holds an entry.
 
-Reads. In cycle t the queue decides from registered occupancy alone, never from the current
-arbitration, whether to fetch one or two bank entries. The read address and enable are registered at the
-end of t, the macro samples them at the end of t + 1, and the read data is valid in t + 2 and enters the
+Reads. In cycle t the queue decides whether to fetch one or two bank entries from the same room,
+prepared for each number of entries leaving in t. The read address comes from the registered read
+pointer alone, never from the arbitration. The read address and enable are registered at the end of t, the macro samples them at the end of t + 1, and the read data is valid in t + 2 and enters the
 staging buffer, or the window directly, at the end of t + 2. An entry counts in its bank from the edge
 that loads its write registers, and the macro writes it one edge later, so its first read reaches the
 macro one edge after its write and never in the same cycle.
@@ -263,11 +267,21 @@ the write masks are tied high, since every write is a whole entry. This keeps th
 macro inputs need at the fast corner out of the loop.
 
 Why eight flop entries. A queue that drains a backlog from its banks must give two entries every cycle.
-The fetch decision in cycle t sees a flop count that still includes the two entries granted in t, and
-two earlier decisions are still in flight, with four entries that arrive at the ends of t and t + 1. To
-issue its own two reads it must be sure of room for them at arrival, so the flop part needs
-2 + 4 + 2 = 8 entries. With fewer the decision must skip cycles, the window runs dry between reads, and a
-single posted stream falls to about half the rate.
+In cycle t the window holds the two entries granted in t, two earlier fetch decisions are still in
+flight with four entries that arrive at the ends of t and t + 1, and the decision in t issues two more
+reads. The drain therefore needs 2 + 4 + 2 = 8 flop slots with room counted after the grants of t. With
+fewer the decision must skip cycles, the window runs dry between reads, and a single posted stream falls
+to about half the rate.
+
+The same count sets how a stream passes from the flops into the banks. A queue that holds seven entries
+in its flops when its credit comes, and then takes two headers a cycle, keeps its stream in the flops,
+since two leave in every cycle in which two arrive. A header reaches a bank only behind entries that are
+already there, or when the flops would hold more than eight after the cycle's grants, and the fetch then
+refills the window as fast as the grants empty it. The testbench checks two grants a cycle with streams
+into every queue from every depth of 2 to 12 entries (tlp_order Interface, section Grants, gives the
+bound). A stream of one header a cycle behind a backlog keeps writing one bank entry in every cycle in
+which it fetches one, so it stays on the bank path, three cycles slower than a direct write, until it
+pauses.
 
 Window entry 0 is valid whenever the queue holds an entry, because a header is written to a bank only
 behind flop entries or entries in flight, and the fetch keeps the flop part from running dry. An RTL
@@ -619,7 +633,10 @@ reset to five regions as a synchronous reset: ingress with the credit returns, t
 (queues 0 to 2 and 6 with the VC0 ID tables), the south macro row (queues 3 to 5 and 7 with the VC1 ID
 tables), the grant path, and the registers with the counters. Every region has the same depth, so the
 whole core enters and leaves reset at one edge, and the slave learns of it from the registers' region. Clock gates open while
-their region is in reset, so gated registers clear too.
+their region is in reset, so gated registers clear too. ``ing_ready`` and ``egr_cu_ready`` are driven by
+the inverted reset of their own region, so both fall at the fifth clk_core edge after ``rst_core_n``
+falls and rise at the fifth edge after it rises, together with the regions. ``egr_valid`` and
+``ing_cr_count`` clear one edge later.
 
 A core reset alone empties the queues, the scoreboard, the ID tables, the pools, the owed credits and the
 counters, and clears the stamps, hold-back and ERROR. ``ing_ready`` and ``egr_cu_ready`` are low and no
@@ -663,7 +680,11 @@ Every flop is a scan flop (SDFH, whose QN output inverts the chain). The RTL has
 layout. Chains 0 to 6 hold the clk_core domain and are balanced among themselves to within one flop, and
 chain 7 holds the hclk domain, which is too small to balance with them. No chain ends on the first stage
 of a synchronizer. The macros have no scan. In shift mode both clocks run at 10 ns with ``scan_en`` high,
-and ``rst_core_n`` and ``hresetn`` are held high.
+and ``rst_core_n`` and ``hresetn`` are held high. The shift mode's constraints leave ``scan_en`` free, so
+that its tree is timed with its 1.8 ns budget from clk_core to the SE pin of every clk_core register and
+clock gate, and the functional paths are timed at the shift period too. The SE pins of the 68 hclk
+registers keep a case analysis of 1 and are not timed, since a path from the clk_core budget into hclk is a
+crossing, and no crossing bound of one core period can hold a 1.8 ns input delay.
 
 Clock gates sit behind the wrapper ``tlp_clock_gate`` around ICGx1_ASAP7_75t_L (pins CLK, ENA, SE, GCLK),
 with SE driven by ``scan_en``. They gate the counters, the ID-table buckets, the scoreboard summary and
@@ -933,8 +954,17 @@ free tracks of a period. Over the routed block the 40 straps take 440 of the 2,2
 within the quarter. A second, narrow strap in each gap would bring this to 28.6%, so one strap a gap is
 all that M7 can carry (Run 11: grid within the quarter). The vias between M6 and M7 use a cut pitch of
 80 nm, which gives 49 cuts at a wide crossing. The wide M6 over the macro rows carries the current of the
-feed rows into the banks, and the channel keeps the narrow M6 so that its buses have room. Each rail's feed points lie on its M7 straps at a 40 um pitch, with rows of them through both
-macro rows.
+feed rows into the banks, and the channel keeps the narrow M6 so that its buses have room. Each rail's feed points lie on every fourth of its M7
+straps, in five columns 43.008 um apart, and in four rows 40 um apart, two of them through the macro rows
+(tlp_order Integration Notes, section Supply, gives the points).
+
+The columns miss the 40 um pitch of the requirements, and the floorplan check reports the miss. A column
+40 um east of another lies 625 tracks on, which is 7 stripe periods and 37 tracks, so each column falls 37
+tracks further into the 84-track period. Five columns at an exact 40 um pitch take phases that span at
+least 57 tracks of a period, more than the 56 free ones, so at least one column would fall on the chip
+top's stripe whatever the straps' width. Five columns are the fewest that reach within 40 um of both
+edges of the 216.6 um block. Four columns would fit only with straps narrower than 0.544 um at uneven
+places, and would leave 48 um at both edges.
 
 Static drop must stay within 3% per rail, which is 21 mV at 0.7 V, at the workload's power. The 16
 fakeregfile_64x64 draw 2 mW each and the 2 fakeregfile_32x46 1.2 mW each, 34.4 mW together, and the logic
