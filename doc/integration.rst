@@ -16,6 +16,14 @@ joins the views. What you renew is the content of the models and constraints, th
 balance to, and the supply figures. The timing, clock and supply figures below come from release 2.1's
 routed layout, built in Run 35 and judged by the whole sign-off of Run 36, unless they name another run.
 
+The layout of Run 41 corrects release 2.1 in four points and keeps its ports, pin places, pin order,
+outline, M7 reservation and spare-cell plan. Two of them change what you see at the ports. ``ing_ready``
+now falls and rises at the same edge as ``egr_cu_ready`` when the core enters and leaves reset, one edge
+earlier than in release 2.1. A queue that meets a stream of two headers a cycle with seven or more entries
+in its flops now grants two a cycle from the first cycle, where release 2.1 lost one grant slot. The shift
+constraints now time ``scan_en``, and the feed point columns are unchanged. Figures that name Run 41 are
+those of this layout.
+
 Pin edges
 ---------
 
@@ -79,7 +87,8 @@ Entries inside the block are discarded without credit, so a link layer that kept
 block reset would overrun the queues, and a switch core that kept its own state would never see the
 discarded grants. You may release the three in any order. The block holds ``ing_ready`` and
 ``egr_cu_ready`` low until it is out of reset, so the link layer sends nothing and the switch core's
-credit advertisement waits. Reads of the core's registers answer ERROR until the AHB slave sees the core
+credit advertisement waits. Both change at one clk_core edge, the edge at which the block's own reset
+regions change. Reads of the core's registers answer ERROR until the AHB slave sees the core
 out of reset, so your software polls STATUS after each core reset until a read answers OKAY. ``hresetn``
 follows your AHB system and is independent of ``rst_core_n``. It must stay low for 2 hclk cycles, at any
 hclk period from 2.1 to 16 clk_core periods, and your reset controller needs to know nothing of
@@ -102,7 +111,9 @@ The block's supply enters at feed points on its M7 straps. Each rail has 20 poin
 rows. The rows lie at y = 7.760 + 40 j um for j = 0 to 3, two of them inside the macro rows. The VDD
 columns lie at x = 19.600 + 43.008 i um and the VSS columns at x = 24.976 + 43.008 i um, for i = 0 to 4,
 so a column sits every eight stripe periods, on the strap beside a stripe. ``signoff/tlp_order.sources.toml``
-lists them. Connect your supply to every feed point.
+lists them. Connect your supply to every feed point. The columns miss the 40 um pitch that the requirements
+give, because your stripes leave no set of five columns 40 um apart (tlp_order Specification, section Stack
+and power grid), and the block's figures of static drop are taken at these points.
 
 Each read and write port of the register files is clocked only in a cycle in which it reads or writes
 (see Register file clocks below), so the block's power follows the traffic. Sign-off takes its power in the
@@ -411,45 +422,41 @@ each port budget from the clock arrival at one reference register, the flop whos
 the mean of all flops, and takes that register's late arrival for a ``-max`` delay and its early arrival
 for a ``-min`` delay, on inputs and outputs alike. The files give the result as numbers: an input delay is
 the budget plus the arrival, and an output delay is the budget less it. For example, a west input at SS
-has a maximum input delay of 500 + 241.192 = 741.192 ps and a minimum input delay of 203.270 ps. The
+has a maximum input delay of 500 + 245.287 = 745.287 ps and a minimum input delay of 206.861 ps. The
 arrivals include the BUFx4_ASAP7_75t_L that drives the clock port. Read with the hand-off netlist and SPEF,
-the functional files give every port sign-off's slack, and ``make check-views`` holds them to it. The
-arrivals below are those of the hand-off files of Run 35's layout:
+the files of both modes give every port sign-off's slack, and ``make check-views`` holds them to it. Both
+modes take the same reference registers. The arrivals below are those of the hand-off files of Run 41's
+layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 42 42
 
    * - Corner
-     - clk_core, functional (ps)
-     - clk_core, shift (ps)
+     - clk_core, both modes (ps)
      - hclk, both modes (ps)
    * - SS
-     - 241.192 late, 203.270 early
-     - 236.542 late, 202.238 early
-     - 64.931 late, 54.897 early
+     - 245.287 late, 206.861 early
+     - 61.476 late, 52.072 early
    * - TT
-     - 178.877 late, 153.124 early
-     - 176.976 late, 152.064 early
-     - 48.641 late, 41.553 early
+     - 181.346 late, 153.629 early
+     - 46.412 late, 39.362 early
    * - FF
-     - 145.374 late, 123.997 early
-     - 144.062 late, 123.993 early
-     - 39.552 late, 33.917 early
+     - 145.380 late, 124.321 early
+     - 37.771 late, 32.426 early
 
-The shift files count clk_core from another register, since the case analysis on ``scan_en`` changes
-which registers the view step's timer sees behind the clock gates, and with them the mean. Each file names
-its reference registers. Sign-off's own shift run (Run 36) kept the functional mode's clk_core register, so
-the shift files' clk_core port delays lie off sign-off's by up to 4.7 ps on the late side and 1.1 ps on the
-early side (at SS and TT). Scan port slacks move by the same amounts, against slacks of over 7.9 ns for
-setup and 24 ps for hold in that mode.
+The shift files time ``scan_en`` from clk_core to the SE pin of every clk_core register and clock gate,
+and hold the SE pins of the hclk registers at 1 with a query of all registers on hclk. If you read these
+files at the chip top rather than with the block alone, scope that query to the block's instance, or it
+holds the SE pins of your own hclk registers too.
 
-Note that the hclk reference register at SS is a spare flop, ``spare_c084_flop_0``, and at TT another,
-``spare_c093_flop_1``, in both modes. At FF it is ``u_ahb_slave.read_addr[3]``. The spare flops over the AHB
-slave are ordinary sinks of the hclk tree (see Spare cells), so one of them can lie nearest the mean like
-any other flop. Only the arrival at its clock pin enters the constraints, and a fix that takes the flop
-changes its data connections, not its clock. The clk_core reference registers are flops of the design at
-every corner and in both modes.
+Note that the clk_core reference register at TT is a spare flop, ``spare_c039_flop_0``. The spare flops are
+ordinary sinks of the clock trees (see Spare cells), so one of them can lie nearest the mean like any other
+flop. Only the arrival at its clock pin enters the constraints, and a fix that takes the flop changes its
+data connections, not its clock. The other reference registers are flops of the design:
+``u_grant_path.u_scoreboard.write_record[35]`` (clk_core at SS), ``g_queue[5].u_queue.bank_wdata[45]``
+(clk_core at FF), and ``u_ahb_slave.hrdata[29]``, ``u_ahb_slave.ctrl[0]`` and ``u_ahb_slave.hrdata[17]``
+(hclk at SS, TT and FF).
 
 Timing models against sign-off
 ------------------------------
@@ -464,84 +471,84 @@ sign-off's by more than 2 ps or 1%, whichever is larger, except by the known dif
 a slack is missing on either side. It then times the hand-off netlist, SPEF and constraints of each mode
 alone, and fails when any port's slack or the worst slack differs from sign-off's by more than 0.5 ps.
 
-The table below comes from ``make check-views`` on the routed layout of Run 35, and shows the first,
+The table below comes from ``make check-views`` on the routed layout of Run 41, and shows the first,
 middle and last ports of each edge. A negative difference means that the model is the more pessimistic.
 
 ======  =====  ====================  =====  =============  ==========  ===============
 Corner  Edge   Port                  Check  Sign-off (ps)  Model (ps)  Difference (ps)
 ======  =====  ====================  =====  =============  ==========  ===============
-SS      east   ``egr_cu_data[4]``    setup  217.1          217.8       0.73
-SS      east   ``egr_cu_data[4]``    hold   107.4          106.3       -1.02
-SS      east   ``egr_cu_data[5]``    setup  260.2          260.5       0.31
-SS      east   ``egr_cu_data[5]``    hold   63.0           62.4        -0.56
-SS      east   ``egr_cu_hdr[3]``     setup  240.5          241.2       0.72
-SS      east   ``egr_cu_hdr[3]``     hold   88.1           87.1        -1.00
-SS      east   ``egr_lane0[0]``      setup  202.9          201.5       -1.45
-SS      east   ``egr_lane0[0]``      hold   196.8          197.6       0.81
-SS      east   ``egr_lane0[19]``     setup  199.2          197.6       -1.59
-SS      east   ``egr_lane0[19]``     hold   208.2          209.0       0.86
-SS      east   ``egr_valid[1]``      setup  281.8          280.4       -1.43
-SS      east   ``egr_valid[1]``      hold   134.8          135.5       0.69
-SS      north  ``haddr[6]``          setup  1369.8         1353.7      -16.14
-SS      north  ``haddr[6]``          hold   76.7           61.6        -15.16
-SS      north  ``hrdata[15]``        setup  1910.6         1910.0      -0.63
-SS      north  ``hrdata[15]``        hold   131.7          131.9       0.28
-SS      north  ``hrdata[2]``         setup  1917.5         1917.1      -0.46
-SS      north  ``hrdata[2]``         hold   123.6          123.8       0.20
-SS      north  ``hrdata[30]``        setup  1937.4         1936.8      -0.57
-SS      north  ``hrdata[30]``        hold   109.9          110.2       0.25
-SS      north  ``hsel``              setup  1563.9         1553.7      -10.26
-SS      north  ``hsel``              hold   101.8          101.5       -0.38
-SS      north  ``hwdata[0]``         setup  1871.0         1870.7      -0.29
-SS      north  ``hwdata[0]``         hold   80.3           79.9        -0.38
-SS      west   ``ing_cr_count[0]``   setup  420.2          418.6       -1.61
-SS      west   ``ing_cr_count[0]``   hold   121.9          122.7       0.77
-SS      west   ``ing_cr_count[11]``  setup  436.0          434.7       -1.38
-SS      west   ``ing_cr_count[11]``  hold   107.9          108.7       0.79
-SS      west   ``ing_desc0[32]``     setup  354.1          354.6       0.47
-SS      west   ``ing_desc0[32]``     hold   78.7           77.2        -1.43
-SS      west   ``ing_desc0[4]``      setup  332.9          333.8       0.92
-SS      west   ``ing_desc0[4]``      hold   96.2           94.5        -1.73
-SS      west   ``ing_desc1[45]``     setup  344.9          345.7       0.83
-SS      west   ``ing_desc1[45]``     hold   87.0           85.3        -1.73
-SS      west   ``ing_ready``         setup  398.4          396.8       -1.58
-SS      west   ``ing_ready``         hold   130.5          131.3       0.81
-FF      east   ``egr_cu_data[4]``    setup  334.8          335.4       0.65
-FF      east   ``egr_cu_data[4]``    hold   38.1           37.2        -0.93
-FF      east   ``egr_cu_data[5]``    setup  354.8          355.1       0.31
-FF      east   ``egr_cu_data[5]``    hold   20.1           19.5        -0.61
-FF      east   ``egr_cu_hdr[3]``     setup  341.3          342.0       0.67
-FF      east   ``egr_cu_hdr[3]``     hold   32.1           31.2        -0.90
-FF      east   ``egr_lane0[0]``      setup  331.6          330.3       -1.26
-FF      east   ``egr_lane0[0]``      hold   93.4           94.1        0.73
-FF      east   ``egr_lane0[19]``     setup  327.9          326.6       -1.27
-FF      east   ``egr_lane0[19]``     hold   97.6           98.3        0.65
-FF      east   ``egr_valid[1]``      setup  366.3          365.2       -1.10
-FF      east   ``egr_valid[1]``      hold   62.5           63.2        0.71
-FF      north  ``haddr[6]``          setup  1741.6         1733.9      -7.70
-FF      north  ``haddr[6]``          hold   28.9           21.2        -7.70
-FF      north  ``hrdata[15]``        setup  1999.5         1999.1      -0.33
-FF      north  ``hrdata[15]``        hold   62.1           62.2        0.14
-FF      north  ``hrdata[2]``         setup  2001.9         2001.6      -0.30
-FF      north  ``hrdata[2]``         hold   58.9           59.0        0.06
-FF      north  ``hrdata[30]``        setup  2010.1         2009.7      -0.33
-FF      north  ``hrdata[30]``        hold   51.6           51.8        0.13
-FF      north  ``hsel``              setup  1830.1         1825.1      -4.97
-FF      north  ``hsel``              hold   41.7           41.4        -0.24
-FF      north  ``hwdata[0]``         setup  1977.9         1977.7      -0.18
-FF      north  ``hwdata[0]``         hold   29.8           29.6        -0.13
-FF      west   ``ing_cr_count[0]``   setup  497.8          496.7       -1.07
-FF      west   ``ing_cr_count[0]``   hold   56.5           57.2        0.70
-FF      west   ``ing_cr_count[11]``  setup  505.4          504.1       -1.25
-FF      west   ``ing_cr_count[11]``  hold   49.8           50.6        0.80
-FF      west   ``ing_desc0[32]``     setup  463.3          463.7       0.41
-FF      west   ``ing_desc0[32]``     hold   27.0           26.0        -1.00
-FF      west   ``ing_desc0[4]``      setup  456.3          457.0       0.72
-FF      west   ``ing_desc0[4]``      hold   32.7           31.5        -1.22
-FF      west   ``ing_desc1[45]``     setup  460.2          460.8       0.63
-FF      west   ``ing_desc1[45]``     hold   29.7           28.5        -1.11
-FF      west   ``ing_ready``         setup  491.2          490.0       -1.18
-FF      west   ``ing_ready``         hold   61.7           62.5        0.75
+SS      east   ``egr_cu_data[4]``    setup  270.1          270.8       0.74
+SS      east   ``egr_cu_data[4]``    hold   58.5           57.5        -1.05
+SS      east   ``egr_cu_data[5]``    setup  273.8          274.4       0.59
+SS      east   ``egr_cu_data[5]``    hold   55.8           54.9        -0.89
+SS      east   ``egr_cu_hdr[3]``     setup  272.5          272.9       0.45
+SS      east   ``egr_cu_hdr[3]``     hold   58.3           57.5        -0.78
+SS      east   ``egr_lane0[0]``      setup  213.2          211.8       -1.32
+SS      east   ``egr_lane0[0]``      hold   184.4          185.0       0.60
+SS      east   ``egr_lane0[19]``     setup  208.2          206.6       -1.64
+SS      east   ``egr_lane0[19]``     hold   202.8          203.5       0.71
+SS      east   ``egr_valid[1]``      setup  291.5          289.8       -1.63
+SS      east   ``egr_valid[1]``      hold   128.8          129.7       0.81
+SS      north  ``haddr[6]``          setup  1402.0         1395.7      -6.33
+SS      north  ``haddr[6]``          hold   83.0           67.7        -15.33
+SS      north  ``hrdata[15]``        setup  1915.0         1914.5      -0.51
+SS      north  ``hrdata[15]``        hold   129.4          129.6       0.18
+SS      north  ``hrdata[2]``         setup  1910.0         1909.6      -0.43
+SS      north  ``hrdata[2]``         hold   128.4          128.6       0.14
+SS      north  ``hrdata[30]``        setup  1929.7         1929.3      -0.44
+SS      north  ``hrdata[30]``        hold   116.2          116.4       0.18
+SS      north  ``hsel``              setup  1606.0         1605.6      -0.44
+SS      north  ``hsel``              hold   120.9          120.6       -0.31
+SS      north  ``hwdata[0]``         setup  1863.1         1862.8      -0.35
+SS      north  ``hwdata[0]``         hold   84.4           83.9        -0.44
+SS      west   ``ing_cr_count[0]``   setup  419.9          418.4       -1.53
+SS      west   ``ing_cr_count[0]``   hold   119.6          120.4       0.80
+SS      west   ``ing_cr_count[11]``  setup  411.7          409.9       -1.85
+SS      west   ``ing_cr_count[11]``  hold   131.2          132.1       0.90
+SS      west   ``ing_desc0[32]``     setup  371.8          372.3       0.48
+SS      west   ``ing_desc0[32]``     hold   64.0           62.9        -1.04
+SS      west   ``ing_desc0[4]``      setup  362.4          363.3       0.96
+SS      west   ``ing_desc0[4]``      hold   70.0           68.2        -1.86
+SS      west   ``ing_desc1[45]``     setup  351.6          352.5       0.99
+SS      west   ``ing_desc1[45]``     hold   82.1           80.2        -1.90
+SS      west   ``ing_ready``         setup  240.6          239.2       -1.42
+SS      west   ``ing_ready``         hold   271.8          272.4       0.63
+FF      east   ``egr_cu_data[4]``    setup  355.7          356.6       0.87
+FF      east   ``egr_cu_data[4]``    hold   18.6           17.4        -1.17
+FF      east   ``egr_cu_data[5]``    setup  356.8          357.5       0.68
+FF      east   ``egr_cu_data[5]``    hold   18.7           17.7        -1.02
+FF      east   ``egr_cu_hdr[3]``     setup  356.8          357.4       0.62
+FF      east   ``egr_cu_hdr[3]``     hold   19.1           18.2        -0.95
+FF      east   ``egr_lane0[0]``      setup  336.2          335.0       -1.17
+FF      east   ``egr_lane0[0]``      hold   87.5           88.2        0.70
+FF      east   ``egr_lane0[19]``     setup  332.6          331.1       -1.43
+FF      east   ``egr_lane0[19]``     hold   92.2           93.0        0.80
+FF      east   ``egr_valid[1]``      setup  371.4          370.1       -1.27
+FF      east   ``egr_valid[1]``      hold   57.8           58.7        0.84
+FF      north  ``haddr[6]``          setup  1758.2         1755.2      -3.00
+FF      north  ``haddr[6]``          hold   32.7           24.9        -7.77
+FF      north  ``hrdata[15]``        setup  2001.2         2000.9      -0.25
+FF      north  ``hrdata[15]``        hold   60.6           60.7        0.08
+FF      north  ``hrdata[2]``         setup  1999.9         1999.7      -0.25
+FF      north  ``hrdata[2]``         hold   60.9           60.9        0.08
+FF      north  ``hrdata[30]``        setup  2007.6         2007.3      -0.25
+FF      north  ``hrdata[30]``        hold   54.5           54.6        0.08
+FF      north  ``hsel``              setup  1850.2         1850.3      0.10
+FF      north  ``hsel``              hold   50.5           50.3        -0.17
+FF      north  ``hwdata[0]``         setup  1974.7         1974.5      -0.16
+FF      north  ``hwdata[0]``         hold   31.4           31.2        -0.14
+FF      west   ``ing_cr_count[0]``   setup  494.1          492.7       -1.41
+FF      west   ``ing_cr_count[0]``   hold   58.7           59.6        0.95
+FF      west   ``ing_cr_count[11]``  setup  495.1          493.7       -1.41
+FF      west   ``ing_cr_count[11]``  hold   59.1           60.0        0.86
+FF      west   ``ing_desc0[32]``     setup  472.0          472.5       0.48
+FF      west   ``ing_desc0[32]``     hold   21.0           20.0        -0.96
+FF      west   ``ing_desc0[4]``      setup  468.4          469.2       0.84
+FF      west   ``ing_desc0[4]``      hold   22.8           21.4        -1.48
+FF      west   ``ing_desc1[45]``     setup  462.2          463.1       0.89
+FF      west   ``ing_desc1[45]``     hold   29.7           28.2        -1.50
+FF      west   ``ing_ready``         setup  397.7          396.2       -1.55
+FF      west   ``ing_ready``         hold   139.8          140.6       0.80
 ======  =====  ====================  =====  =============  ==========  ===============
 
 Over all 328 compared ports, the differences lie in these ranges.
@@ -556,28 +563,28 @@ Over all 328 compared ports, the differences lie in these ranges.
      - FF (ps)
    * - east, clk_core
      - setup
-     - -1.92 to +0.84
-     - -1.44 to +0.71
+     - -1.97 to +0.74
+     - -1.71 to +0.87
    * - east, clk_core
      - hold
-     - -1.13 to +1.01
-     - -1.00 to +0.84
+     - -1.05 to +1.04
+     - -1.17 to +0.97
    * - west, clk_core
      - setup
-     - -2.31 to +0.94
-     - -2.20 to +0.75
+     - -1.87 to +1.04
+     - -1.55 to +0.91
    * - west, clk_core
      - hold
-     - -6.99 to +1.14
-     - -3.56 to +1.40
+     - -6.98 to +1.08
+     - -3.74 to +0.95
    * - north, hclk
      - setup
-     - -16.29 to -0.19
-     - -7.80 to -0.09
+     - -6.45 to +0.00
+     - -3.06 to +0.10
    * - north, hclk
      - hold
-     - -15.64 to +0.28
-     - -8.04 to +0.15
+     - -15.66 to +0.21
+     - -7.94 to +0.09
 
 The ranges run over every compared port of the two sessions' tables in ``build/handoff_work``. The
 step's log starts each range at zero, so it prints +0.00 where every difference is negative.
@@ -589,26 +596,22 @@ removes them, because they are offsets, not shares of a delay. On this layout on
 ``ing_valid`` go beyond 2 ps or 1%.
 
 - The clk_core pin loads 7.6 fF at SS, and in the model every clk_core arc starts about 1 to 2 ps late.
-  Clock-to-output arcs and hold arcs of the inputs come out pessimistic by up to 1.9 ps, and setup arcs of
-  the inputs and early clock-to-output arcs optimistic by up to 1.0 ps, ``ing_valid`` and ``ing_desc1``
-  aside. The check allows 3.5 ps on every clk_core port.
+  Clock-to-output arcs and hold arcs of the inputs come out pessimistic by up to 2.0 ps, and setup arcs of
+  the inputs and early clock-to-output arcs optimistic by up to 1.1 ps, ``ing_valid`` aside (Run 41). The check allows 3.5 ps on every clk_core port.
 - The AHB address inputs ``haddr`` reach their registers over long nets. The model reads their setup up to
-  16.3 ps and their hold up to 15.6 ps tighter than sign-off at SS, and 7.8 and 8.0 ps at FF. That side is
+  6.5 ps and their hold up to 15.7 ps tighter than sign-off at SS, and 3.1 and 7.9 ps at FF. That side is
   safe, and the check accepts it on ``haddr`` alone, up to 17 ps for setup and 16 ps for hold. Keep no
-  extra margin for it. The AHB control inputs (``hsel``, ``hwrite``, ``hready``, ``htrans[1]`` and
-  ``hsize``) read setup 10.2 to 10.4 ps tighter at SS and about 5 ps at FF, within 1% of their slack of
-  over 1.48 ns, and the other AHB ports stay within 0.7 ps.
+  extra margin for it. The other AHB ports stay within 0.7 ps.
 - The two ``ing_valid`` inputs also reach their registers over long wires. The model reads their hold up to
-  7.0 ps tighter at SS and 3.6 ps at FF, on the safe side. The check allows 10 ps on ``ing_valid`` and
-  ``ing_desc1``. On this layout ``ing_desc1`` stays within 2.31 ps. Its bit 0 reads setup that much tighter
-  at SS and hold 1.14 ps looser at SS and 1.40 ps at FF, and a few other bits read hold up to 0.9 ps
-  looser. These are the only inputs whose hold the model reads optimistic.
+  7.0 ps tighter at SS and 3.7 ps at FF, on the safe side. The check allows 10 ps on ``ing_valid`` and
+  ``ing_desc1``. On this layout ``ing_desc1`` stays within 1.1 ps, and its bit 8 reads setup 1.04 ps looser
+  at SS. The model reads the hold of every input at or below sign-off's.
 
 The reset and scan ports are left out of the comparison. The model's hold arc of ``hresetn`` lies within
 0.4 ps of sign-off at both corners.
 
-Time the boundary with the models and the derates above. The model is at most 0.9 ps optimistic for setup
-into the block, 1.4 ps for hold at the inputs (``ing_desc1[0]``) and 1.0 ps for hold at your registers
-behind the outputs. Keep 1.5 ps of margin on the hold of every clk_core port, or time those paths flat:
+Time the boundary with the models and the derates above. The model is at most 1.0 ps optimistic for setup
+into the block (``ing_desc1[8]``), never for hold at the inputs, and 1.1 ps for hold at your registers
+behind the outputs (``ing_cr_count[12]``). Keep 1.5 ps of margin on the hold of every clk_core port, or time those paths flat:
 the hand-off netlist, SPEF and constraints give sign-off's slack at every port within 0.5 ps, and a flat
 run with the block's netlist and SPEF under your top needs no margin.
