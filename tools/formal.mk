@@ -150,3 +150,41 @@ queue-term-proof-bad: $(QUEUE_TERM_INPUTS) $(QUEUE_TERM_BAD)
 	$(call queue_term_setup,$(FORMAL_DIR)/queue_terms_bad,$(QUEUE_TERM_BAD))
 	$(call formal_run_tasks,$(FORMAL_DIR)/queue_terms_bad,return_depth_2,2,failed assertion queue_term_harness.return_below_three)
 	$(call formal_run_tasks,$(FORMAL_DIR)/queue_terms_bad,ring_in_depth_2,2,failed assertion queue_term_harness.ring_in_within_four)
+
+# Event counters against a copy with the gate of counter 31 mutated
+COUNTER_GATE_SOURCES = rtl/tlp_counters.sv rtl/tlp_clock_gate.sv rtl/models/ICGx1_ASAP7_75t_L.sv \
+	tests/formal/counter_gate_miter.sv
+COUNTER_GATE_INPUTS = $(COUNTER_GATE_SOURCES) tools/formal_counter_gate.sby
+COUNTER_GATE_MUTANT = tests/equivalence/counter31_gate_open.patch
+COUNTER_GATE_BAD = tests/cases/counter31_events_lost.patch
+COUNTER_GATE_PROOFS = $(addprefix count_,$(shell seq -w 0 40))
+
+# Prepare the miter of the counters against a patched copy
+# Arguments: folder, patch.
+# The patched module is renamed, so that the copy can sit next to the reference in one design.
+define counter_gate_setup
+	rm -rf $(1)
+	mkdir -p $(1)/mutant/rtl
+	cp rtl/tlp_counters.sv $(1)/mutant/rtl/
+	patch --no-backup-if-mismatch -p1 -d $(1)/mutant < $(2)
+	sed 's/^module tlp_counters (/module tlp_counters_mutant (/' $(1)/mutant/rtl/tlp_counters.sv \
+		> $(1)/tlp_counters_mutant.sv
+	cp $(COUNTER_GATE_SOURCES) $(1)/
+	cp tools/formal_counter_gate.sby $(1)/job.sby
+endef
+
+.PHONY: counter-gate-proof counter-gate-proof-bad
+
+# Unbounded equivalence of every count with counter 31's gate held open
+# Each task compares one counter, so that only the logic of that counter is left in both copies. All 41 in one
+# task were still open after the 30-minute budget. The reach task claims that the mutant's counter 31 never takes an edge that the
+# reference's gate holds back, and has to fail.
+counter-gate-proof: $(COUNTER_GATE_INPUTS) $(COUNTER_GATE_MUTANT)
+	$(call counter_gate_setup,$(FORMAL_DIR)/counter_gate,$(COUNTER_GATE_MUTANT))
+	$(call formal_run_tasks,$(FORMAL_DIR)/counter_gate,$(COUNTER_GATE_PROOFS),0,DONE (PASS, rc=0))
+	$(call formal_run_tasks,$(FORMAL_DIR)/counter_gate,reach_open_edge,2,failed assertion counter_gate_miter.unreached)
+
+# Same miter with the event term of counter 31's gate held at 0, which loses its events and has to fail
+counter-gate-proof-bad: $(COUNTER_GATE_INPUTS) $(COUNTER_GATE_BAD)
+	$(call counter_gate_setup,$(FORMAL_DIR)/counter_gate_bad,$(COUNTER_GATE_BAD))
+	$(call formal_run_tasks,$(FORMAL_DIR)/counter_gate_bad,count_31,2,failed assertion counter_gate_miter.count_equal)
