@@ -156,9 +156,9 @@ bench-on-1.0-fails: $(RELEASE_1_0_RTL_STAMP)
 	grep "hclk at 2.10 clk_core periods: first read after hresetn in cycle 2 of a read, pass 0, gives 0" \
 		$(OLD_RTL_BENCH)/resets.log
 
-# Own proofs and mutant runs of the read handshake and the queue, outside CI for their time
+# Own proofs and mutant runs of the read handshake, the queue and the counter gates, outside CI for their time
 proofs: handshake-proof handshake-proof-bad handshake-mutant-proofs handshake-mutant-proofs-bad handshake-mutants \
-	bench-on-1.0-fails queue-term-proof queue-term-proof-bad
+	bench-on-1.0-fails queue-term-proof queue-term-proof-bad counter-gate-proof counter-gate-proof-bad
 
 # Whole sign-off from a clean checkout: layout, own checks, proofs and views, then signoff
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
