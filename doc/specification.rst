@@ -1703,8 +1703,8 @@ Terms that the queue never sets
 
 The one-hot tables hold a term for every pair of operand values that the operand widths allow, and some
 pairs never occur. A mutant in such a term changes no port, so no testbench can catch it, and the proof of
-sign-off's mutant check runs on the whole block and can stay undecided. Sign-off's draw on this RTL left two
-such survivors:
+sign-off's mutant check runs on the whole block and can stay undecided. Sign-off's draw on this RTL left one
+such survivor in its draw over all modules:
 
 .. list-table::
    :header-rows: 1
@@ -1713,23 +1713,26 @@ such survivors:
    * - Mutant
      - Change
      - Why the term is never set
-   * - 27
+   * - 30
      - queue 3, term (3, 0) of ``delayed_arrival_decoded`` takes the inverse of its delay operand, so it
        is set by a return count of 3 with a delay count other than 0
      - ``return_count`` is ``fetch_count`` one cycle later, and a fetch takes at most two entries, so the
        return count never reaches 3
-   * - 31
-     - queue 5, term (4, 6) of ``ring_total_decoded`` stuck at 0, a staging count of 4 with 6 arrivals
-       into staging
-     - a cycle's arrivals are at most two bank returns and two writes, so at most 4 enter staging
 
 You prove both bounds with ``make queue-term-proof``, on ``tlp_queue`` alone in
 ``tests/formal/queue_term_harness.sv``. The harness starts in reset, allows a reset at any step, and keeps
 the port rules of the queue: lane 1 writes only with lane 0, a pop takes valid heads alone, and the queue is
 never sent more than 128 entries. The banks give free read data and the staging clock gates stay open,
-because no count reads entry data. The return count below 3 and the staging input of at most 4 are proved
-at ``HEAD_DEPTH`` 2 and 3, so every term that needs more is never set, those of the two mutants included.
-Three reach tasks must fail, and each reaches its term within 9 cycles of reset: a return count of 2 with a
-delay count of 2, 4 arrivals into staging, and a staging count of 4 with 2 arrivals.
+because no count reads entry data. The return count below 3 and the staging input of at most 4, for each
+pop count, are proved at ``HEAD_DEPTH`` 2 and 3, so every term that needs more is never set, that of
+mutant 30 included. Three reach tasks must fail, and each reaches its term within 9 cycles of reset: a
+return count of 2 with a delay count of 2, 4 arrivals into staging, and a staging count of 4 with 2
+arrivals.
 ``make queue-term-proof-bad`` applies ``tests/cases/queue_fetch_three.patch``, in which a queue fetches three
 bank entries wherever two fit, and passes only when both bounds fail.
+
+The draw over control logic left mutant 100, which holds counter 31's clock gate open and is the change of
+release 1.0's mutant 101 above. ``make mutant-equivalence`` proves it equal with each clock gate read as the
+enable of its flops, and ``make counter-gate-proof`` proves every count output equal again with the gate's
+latch modelled, one counter a task, and fails as it must on a copy that loses counter 31's events
+(``make counter-gate-proof-bad``).
