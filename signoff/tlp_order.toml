@@ -76,8 +76,8 @@ reason = "each CTRL bit, the read request and acknowledge levels, and the core r
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_sync.u_sync.stage"]
-modes = ["func", "shift"]
-reason = "the asynchronous core reset enters only its three-flop synchronizer, in the shift mode too, where scan_en is free"
+modes = ["func"]
+reason = "the asynchronous core reset enters only its three-flop synchronizer; the shift mode holds it high"
 
 [[crossing]]
 scheme = "qualified"
