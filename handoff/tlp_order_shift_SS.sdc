@@ -72,10 +72,10 @@ set_input_delay -clock clk_core -min 206.861 [get_ports scan_en]
 # 1.8 ns input delay, so these 68 pins keep the case analysis and are not timed here.
 set_case_analysis 1 [get_pins -of_objects [all_registers -clock hclk] -filter "lib_pin_name == SE"]
 
-# Core reset
-# rst_core_n is asynchronous and enters through its synchronizer, so it is bounded by one core period and has no hold check.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+# Hold the core reset high, as the tester does for the whole shift
+# With scan_en free, the reset's path into its synchronizer would otherwise be a crossing in this mode too. The
+# functional mode bounds it.
+set_case_analysis 1 [get_ports rst_core_n]
 
 # Crossings between clk_core and hclk
 # The clocks are asynchronous and every crossing goes through a synchronizer or a held handshake word, so each is bounded by one core period and has no hold check.
