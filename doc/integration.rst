@@ -117,14 +117,14 @@ and power grid), and the block's figures of static drop are taken at these point
 
 Each read and write port of the register files is clocked only in a cycle in which it reads or writes
 (see Register file clocks below), so the block's power follows the traffic. Sign-off takes its power in the
-steady full-rate phase of the testbench's workload run (3,384.9 to 6,720.9 ns), in which the queues keep
+steady full-rate phase of the testbench's workload run (3,383.8 to 6,719.8 ns), in which the queues keep
 their entries in flops and no register file port is clocked. In the posted-drain window of the same run
 (7,001.7 to 7,056.2 ns) queue 0 reads both its banks in 92% of the cycles, so those banks draw more there.
-Both windows' activity follows from the RTL and the testbench, which release 2.1 keeps, and was measured in
-Run 27. ``make ir-drain``, which the clean checkout's ``make signoff`` runs after the whole sign-off run,
+Both windows' activity follows from the RTL and the testbench, and was measured in Run 27; in the
+corrected layout both windows start one cycle earlier, since ``ing_ready`` rises one edge earlier after reset. ``make ir-drain``, which the clean checkout's ``make signoff`` runs after the whole sign-off run,
 takes the drop in that window. Sign-off adds the register files' specified power (2.0 mW for each 64x64 and
 1.2 mW for each 32x46) to their models' own. The block's power at TT and its own static drop from ideal
-feed points are (Run 36):
+feed points are (Run 41):
 
 .. list-table::
    :header-rows: 1
@@ -136,15 +136,15 @@ feed points are (Run 36):
      - Drop on VDD
      - Drop on VSS
    * - steady full rate (sign-off)
-     - 54.5 mW
+     - 55.2 mW
      - 36.7 mW
-     - 9.97 mV (1.42%)
-     - 10.2 mV (1.46%)
+     - 9.75 mV (1.39%)
+     - 10.8 mV (1.54%)
    * - posted drain
-     - 51.3 mW
+     - 51.5 mW
      - 41.3 mW
-     - 13.3 mV (1.91%)
-     - 12.1 mV (1.73%)
+     - 13.2 mV (1.89%)
+     - 12.0 mV (1.71%)
 
 In the steady window the block draws about 78 mA per rail at 0.7 V. In the posted-drain window the drop
 of both rails is worst at queue 0's bank 0.

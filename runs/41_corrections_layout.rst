@@ -113,7 +113,32 @@ The second whole run, with the entry naming both modes, failed it again:
             (u_reset_sync.u_sync.stage[0]) must feed one flip-flop of its own clock and nothing else, and
             feeds nothing
 
-WHOLE_RUN
+The third, on the tree of commit 2d51ee6 (20 min 12 s, with ``--record``, which renewed
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      13 of 13 items passed, 2 s
+    PASS  crossings    8 of 8 items passed, 238 s
+    PASS  frozen       4 of 4 items passed, 265 s
+    PASS  equiv        6 of 6 items passed, 266 s
+    PASS  slack        36 of 36 items passed, 367 s
+    PASS  routing      6 of 6 items passed, 616 s
+    PASS  gatesim      24 of 24 items passed, 765 s
+    PASS  drc          3 of 3 items passed, 804 s
+    PASS  mutants      2 of 2 items passed, 869 s
+    PASS  constrained  19 of 19 items passed, 1058 s
+    PASS  ir           2 of 2 items passed, 1195 s
+            drop/VDD 1.3933 % (at most 3), 9.75 mV at clkbuf_regfile_3 (46.224, 27.27)
+            drop/VSS 1.5357 % (at most 3), 10.8 mV at _081195_ (93.258, 19.98)
+    SIGNOFF PASS tlp_order: 30 passed; not applicable: antenna, levels, faults, record
+
+The slack check's worst paths: setup +29.3 ps at func SS, from ``g_queue[2].u_queue.enq_count[0]`` to
+``u_counters.g_counter[8].value[31]``, hold +15.1 ps at FF into the scoreboard register file's read enable,
+and setup +908.6 ps in shift at SS on a crossing path bounded by one core period. The clock check reads a
+port skew of 26.6 ps at SS against 55.6 ps and a clock slew of 28.9 ps at TT against 60 ps. The frozen check
+against release 1.1's footprint found no change in ports, pins, pin order or outline.
 
 ``make ir-drain`` on the posted-drain window (the same final DEF):
 

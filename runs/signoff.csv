@@ -6,18 +6,18 @@ tlp_order,bench_ingress_per_cycle,2
 tlp_order,bench_posted_drain_end_ns,7056.2
 tlp_order,bench_posted_drain_grants_per_cycle,2
 tlp_order,bench_posted_drain_start_ns,7001.7
-tlp_order,bench_workload_end_ns,6720.9
-tlp_order,bench_workload_start_ns,3384.9
-tlp_order,cell_area_um2,10381.3
+tlp_order,bench_workload_end_ns,6719.8
+tlp_order,bench_workload_start_ns,3383.8
+tlp_order,cell_area_um2,10792.9
 tlp_order,core_area_um2,28428.3
 tlp_order,die_area_um2,29357.2
-tlp_order,excepted_endpoints,208
-tlp_order,exceptions,16
-tlp_order,hold_slack_ns,0.015084
+tlp_order,excepted_endpoints,206
+tlp_order,exceptions,15
+tlp_order,hold_slack_ns,0.015147
 tlp_order,max_delays_ns,1.111
 tlp_order,period_ns,1.111
-tlp_order,power_mw,54.479
-tlp_order,setup_slack_ns,0.031804
-tlp_order,synth_cells,59898
-tlp_order,timed_endpoints,44534
-tlp_order,wire_length_um,594108
+tlp_order,power_mw,55.1723
+tlp_order,setup_slack_ns,0.029286
+tlp_order,synth_cells,62881
+tlp_order,timed_endpoints,55089
+tlp_order,wire_length_um,646246
