@@ -1696,7 +1696,14 @@ You prove the changes with ``make rtl-equivalence``. It reads release 1.1's RTL 
 proves the RTL equal to it at every port and register, register by register with the clock gates read as
 enables, at ``HEAD_DEPTH`` 2 and again at 3. ``make rtl-equivalence-bad`` runs the same proof on a copy whose
 staging clamp stops one entry short (``tests/equivalence/staging_clamp_one_short.patch``) and passes only
-when the checker ends with a difference at ``stage_read``.
+when the checker ends with a difference at ``stage_read``. The proof holds for release 2.0's and 2.1's RTL
+(run it at commit e387bd3). The corrected RTL below differs from it by design.
+
+The corrected layout (Run 41) changes the RTL in two places, each for a check of the locked testbench that
+failed on release 2.1: ``tlp_ingress`` drives ``ing_ready`` from the region reset itself (section Resets),
+and ``tlp_queue`` judges room for each pop count of the cycle (section Queues). Both change cycles at the
+ports, so they are judged by the testbench, the queue term proofs and the pipeline model, not by
+equivalence.
 
 Terms that the queue never sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
