@@ -48,23 +48,11 @@ check-bench-1.25: platform design.json scripts/bench_period.py
 check-early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
-# Open misses of the floorplan check, each of which the check still runs and must find failing
-# The feed points of each rail stand 43.008 um apart across the die, on every fourth M7 strap. The chip top's
-# stripes repeat every 5.376 um, and a column 40 um on lies 2.368 um further into the period each time, so five
-# columns at exactly 40 um cannot all fall in the free part of a period (tlp_order Specification, section Stack and
-# power grid). Sign-off's pending list takes only rows of its own checks, so the miss is listed here.
-FEED_PITCH_MISS = 43.008 um columns against the 40 um pitch, since the chip top's M7 stripes leave no 40 um column set
-FLOORPLAN_OPEN = --open "feed points VDD pitch" "$(FEED_PITCH_MISS)" --open "feed points VSS pitch" "$(FEED_PITCH_MISS)"
-
-# The outline was sized for 46% at RTL freeze and is frozen with the footprint. The queue's room test for each pop
-# count took the placed block from 47.8% to 49.2% (Run 41), past the check's 2 points.
-UTILIZATION_MISS = 49.2% at global placement in the frozen outline, 1.2 points past the 2-point band around 46%
-PLACED_OPEN = --open utilization "$(UTILIZATION_MISS)"
-
 # Floorplan and scan settings of the placed design
+# The check takes its listed misses from the pending list's floorplan-* rows, runs them and fails any that passes.
 check-floorplan: $(PLACED_DEF)
 	$(LAYOUT_SCRIPT) scripts/check_floorplan.py --stage global --def $(PLACED_DEF) --config flow/config.mk \
-		--signoff signoff/tlp_order.sources.toml $(FLOORPLAN_OPEN) $(PLACED_OPEN)
+		--signoff signoff/tlp_order.sources.toml --pending tb/pending
 
 # Own checks seen to fail on their bad inputs
 check-cases: platform
@@ -89,7 +77,7 @@ model:
 # Own checks on the routed layout
 check-layout: $(FINAL_DEF)
 	$(LAYOUT_SCRIPT) scripts/check_floorplan.py --stage detailed --def $(FINAL_DEF) --config flow/config.mk \
-		--signoff signoff/tlp_order.sources.toml $(FLOORPLAN_OPEN)
+		--signoff signoff/tlp_order.sources.toml --pending tb/pending
 	$(LAYOUT_SCRIPT) scripts/m7_strap_share.py --def $(FINAL_DEF) --config flow/config.mk
 	$(LAYOUT_SCRIPT) scripts/slvt_share.py --def $(FINAL_DEF) --config flow/config.mk
 	$(LAYOUT_SCRIPT) scripts/spare_cells.py --def $(FINAL_DEF) --config flow/config.mk --budget

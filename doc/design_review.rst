@@ -551,7 +551,8 @@ the RTL, the constraints and the floorplan check against the requirements. Each 
      - medium
      - Every routing and fetch decision is prepared for none, one and two entries leaving, and the
        queue's pop count picks the outcome at the end of the cycle. The queue's logic grows, and the
-       placed block's utilization goes from 47.8% to 49.2%, past the floorplan check's band (listed).
+       placed block's utilization goes from 47.8% to 49.2%, past the floorplan check's band (listed
+       in ``tb/pending``).
      - ``+test=latency`` streams into every queue from depths 2 to 12; queue term proofs; pipeline model
    * - C3, scan_en
      - The shift mode held ``scan_en`` at 1 by case analysis, so its 1.8 ns input delays started no path,
@@ -569,7 +570,7 @@ the RTL, the constraints and the floorplan check against the requirements. Each 
      - low
      - None possible with the chip top's stripes: five columns at an exact 40 um pitch take stripe phases
        that span 57 of the 84 tracks of a period, more than the 56 free ones. The check judges the pitch
-       exactly and reports the miss as listed.
+       exactly and reports the miss as listed in ``tb/pending``.
      - floorplan check (OPEN on both rails)
    * - C5, bank path at one a cycle
      - After a backlog of nine or more entries, a stream of one header a cycle keeps the queue writing one

@@ -52,9 +52,17 @@ FLOW_SETTINGS = [
     "POST_FLOORPLAN_TCL", "POST_GLOBAL_PLACE_TCL", "POST_GLOBAL_PLACE_SKIP_IO_TCL",
 ]
 
+# Rows of the pending list that this check owns, each with the checks that it lists as open
+PENDING_PREFIX = "floorplan-"
+PENDING_CHECKS = {
+    "floorplan-feed-pitch": ["feed points VDD pitch", "feed points VSS pitch"],
+    "floorplan-utilization": ["utilization"],
+}
+
 failures = []
 open_items = {}
 open_seen = set()
+open_unjudged = set()
 
 
 # Report a check, and hold a listed open item to failing
@@ -71,6 +79,42 @@ def report(name, passed, text):
     print(f"{'PASS' if passed else 'FAIL'} {name}: {text}", flush=True)
     if not passed:
         failures.append(name)
+
+
+# Note a listed check that this stage does not judge
+def not_judged(name, text):
+    if name in open_items:
+        open_unjudged.add(name)
+        print(f"NOTE {name}: {text}, not judged at this stage (listed miss: {open_items[name]})", flush=True)
+    else:
+        print(f"NOTE {name}: {text}", flush=True)
+
+
+# Take the listed misses from the pending list's rows of this check
+# A row is a key and a reason, apart by white space. A line that is not a row, or a row of this check that names
+# no check, is a failure.
+def read_pending(path):
+    if not os.path.isfile(path):
+        report("pending list", False, f"{path} is missing")
+        return
+    rows = 0
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line.strip():
+            continue
+        fields = line.split(None, 1)
+        if len(fields) < 2 or line[0].isspace():
+            report("pending list", False, f"{path} line {number} is not a key and a reason: {line.strip()!r}")
+            continue
+        key, reason = fields[0], fields[1].strip()
+        if not key.startswith(PENDING_PREFIX):
+            continue
+        if key not in PENDING_CHECKS:
+            report("pending list", False, f"{path} line {number}: {key} names no check of the floorplan check")
+            continue
+        rows += 1
+        for name in PENDING_CHECKS[key]:
+            open_items[name] = f"{key}: {reason}"
+    print(f"check_floorplan: {rows} rows of {path} list {len(open_items)} checks as open", flush=True)
 
 
 def glob_match(pattern, name):
@@ -142,7 +186,7 @@ def check_outline(block, dbu, stage):
 
     # Hold the starting figure only, since repair and the clock tree add cells later
     if stage == "detailed":
-        print(f"NOTE utilization: {text}", flush=True)
+        not_judged("utilization", text)
     else:
         report("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, text)
 
@@ -633,13 +677,13 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--signoff", required=True, help="the sign-off configuration with [power] sources")
     parser.add_argument("--stage", choices=["floorplan", "global", "detailed"], default="global")
-    parser.add_argument("--open", nargs=2, action="append", default=[], metavar=("CHECK", "REASON"),
-                        help="a check listed as an open miss, with its reason; it must fail")
+    parser.add_argument("--pending", help="the pending list, whose floorplan-* rows list misses that must fail")
     parser.add_argument("make_args", nargs="*", help="VAR=VALUE settings that the flow gets on make's command line")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.def_file} at the {args.stage} stage", flush=True)
-    open_items.update(dict(args.open))
+    if args.pending:
+        read_pending(args.pending)
     settings = read_flow_settings(args.config, args.make_args, FLOW_SETTINGS)
     db, block = load_design(settings, args.def_file)
     dbu = block.getDbUnitsPerMicron()
@@ -655,17 +699,18 @@ def main():
     check_feed_points(block, dbu, args.signoff)
     check_scan(block, args.stage)
 
-    unknown = sorted(set(open_items) - open_seen)
+    unknown = sorted(set(open_items) - open_seen - open_unjudged)
     if unknown:
-        report("open items", False, f"no check of this name: {', '.join(unknown)}")
+        report("open items", False, f"listed as open and not run: {', '.join(unknown)}")
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} checks failed: {', '.join(failures)}", flush=True)
         sys.exit(1)
+    unjudged = f"; listed, not judged at this stage: {', '.join(sorted(open_unjudged))}" if open_unjudged else ""
     if open_seen:
         print(f"check_floorplan: OPEN, every other check passes, {len(open_seen)} listed misses: "
-              f"{', '.join(sorted(open_seen))}", flush=True)
+              f"{', '.join(sorted(open_seen))}{unjudged}", flush=True)
         return
-    print("check_floorplan: PASS", flush=True)
+    print(f"check_floorplan: PASS{unjudged}", flush=True)
 
 
 run(main, "check_floorplan")

@@ -35,6 +35,12 @@ def router_report(name):
             "--set-aside", f"{CASES_LOG}/metal_eco_router_{name}_aside.rpt"]
 
 
+def floorplan_pending(def_name, pending):
+    return ["openroad", "-python", "-exit", "scripts/check_floorplan.py", "--def", f"tests/cases/{def_name}.def",
+            "--config", "flow/config.mk", "--signoff", "tests/cases/floorplan_square_power.toml",
+            "--pending", f"tests/cases/floorplan_pending_{pending}.txt"]
+
+
 def spare_cells(name):
     return ["openroad", "-python", "-exit", "scripts/spare_cells.py", "--def", f"tests/cases/spare_cells_{name}.def",
             "--config", "flow/config.mk"]
@@ -76,11 +82,14 @@ CASES = [
                                    "--def", "tests/cases/floorplan_square.def", "--config", "flow/config.mk",
                                    "--signoff", "tests/cases/floorplan_square_power.toml"],
      1, "FAIL table regions: 0 of 4 ID table regions"),
-    ("open item of no check", ["openroad", "-python", "-exit", "scripts/check_floorplan.py",
-                               "--def", "tests/cases/floorplan_square.def", "--config", "flow/config.mk",
-                               "--signoff", "tests/cases/floorplan_square_power.toml",
-                               "--open", "feed points pitch", "a name that no check reports"],
-     1, "FAIL open items: no check of this name: feed points pitch"),
+    ("listed miss that passes", floorplan_pending("floorplan_square_utilized", "met"),
+     1, "FAIL utilization: 45.8% (cells, taps and macros over a core of 1 um2), target 46% +- 2 up to global placement (listed as open, but it passes; remove the listing)"),
+    ("listed miss not run", floorplan_pending("floorplan_square", "feed"),
+     1, "FAIL open items: listed as open and not run: feed points VDD pitch, feed points VSS pitch"),
+    ("pending row of no check", floorplan_pending("floorplan_square", "unknown"),
+     1, "floorplan_pending_unknown.txt line 1: floorplan-feed-pitches names no check of the floorplan check"),
+    ("pending row without a reason", floorplan_pending("floorplan_square", "no_reason"),
+     1, "floorplan_pending_no_reason.txt line 1 is not a key and a reason"),
     ("picture with flat names", ["openroad", "-python", "-exit", "scripts/layout_picture.py",
                                  "--def", "tests/cases/picture_flat_names.def", "--config", "flow/config.mk",
                                  "--out", f"{CASES_LOG}/picture_flat_names.png", "--color-by", "unit"],
