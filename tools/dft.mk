@@ -25,24 +25,34 @@ $(CELL_MODELS): scripts/cell_models.py
 		--exclude ICGx1_ASAP7_75t_L ICGx5_ASAP7_75t_L
 
 # Shift a pattern through every chain of a netlist
-scan-sim: $(CELL_MODELS)
-	test -f $(SCAN_NETLIST)
+# The runs are also recipe steps, so that a target which has built its netlist runs them without a make of its
+# own. Argument: the netlist.
+define scan_sim
+	test -f $(1)
 	mkdir -p $(dir $(SCAN_LOG))
-	poppy sim -nospecify --top scan_shift_tb --seed $(SIM_SEED) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
+	poppy sim -nospecify --top scan_shift_tb --seed $(SIM_SEED) tests/scan/scan_shift_tb.sv $(1) \
 		$(CELL_MODELS) $(OWN_MODELS) $(SCAN_ARGS) > $(SCAN_LOG) 2>&1; status=$$?; \
 		grep -v "warning" $(SCAN_LOG) | grep "scan:\|SCAN\|ERROR\|error"; \
 		test $$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_LOG)
+endef
+
+scan-sim: $(CELL_MODELS)
+	$(call scan_sim,$(SCAN_NETLIST))
 
 # Hold the control outputs to known values after reset, on a netlist from unknown state
 # The RTL's own assertions are left out of the RTL run, since they fire on the unknown state before the reset
 # synchronizer has settled; the testbench's runs check them.
-reset-sim: $(CELL_MODELS)
-	test -f $(RESET_NETLIST)
+define reset_sim
+	test -f $(1)
 	mkdir -p $(dir $(RESET_LOG))
-	poppy sim -nospecify --top reset_known_tb --seed $(SIM_SEED) tests/xprop/reset_known_tb.sv $(RESET_NETLIST) \
+	poppy sim -nospecify --top reset_known_tb --seed $(SIM_SEED) tests/xprop/reset_known_tb.sv $(1) \
 		$(CELL_MODELS) $(OWN_MODELS) > $(RESET_LOG) 2>&1; status=$$?; \
 		grep -v "warning" $(RESET_LOG) | grep "reset:\|RESET\|ERROR\|error"; \
 		test $$status -eq 0 && grep -q "^RESET PASS" $(RESET_LOG)
+endef
+
+reset-sim: $(CELL_MODELS)
+	$(call reset_sim,$(RESET_NETLIST))
 
 reset-sim-rtl:
 	mkdir -p $(dir $(RESET_LOG))

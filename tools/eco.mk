@@ -12,8 +12,10 @@ ECO_MODES = func $(CURDIR)/flow/constraints/func.sdc shift $(CURDIR)/flow/constr
 
 .PHONY: eco
 
-eco: route
-	$(MAKE) --no-print-directory $(ECO_OUTPUT)
+eco: $(ECO_OUTPUT)
+
+# The router's result comes from the route stage, which the stage waits for
+$(ECO_INPUT): route ;
 
 # Run the script in the flow's own settings, through its run target
 # A clean layout passes as a copy that keeps the router's time stamp, so the output is touched to stay current.

@@ -86,6 +86,9 @@ METAL_ECO_TECH_LEF = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef
 METAL_ECO_LEFS = $(METAL_ECO_TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_COPY)/lef/fakeregfile_64x64.lef $(PLATFORM_COPY)/lef/fakeregfile_32x46.lef
 
+# The platform step writes the LEFs
+$(METAL_ECO_LEFS): $(PLATFORM_COPY)/STACK ;
+
 # The changed cones
 METAL_ECO_PLAN = $(METAL_ECO_WORK)/plan
 

@@ -12,9 +12,10 @@ RTL_FILE_LIST = $(SYNTH_DIR)/files.txt
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Layout on the stock flow, with the router's own binary
+# The flow's makefile runs one step at a time (-j1) also when this makefile runs with -j.
 FLOW_WORK = $(BUILD)/flow
 FLOW_RESULTS = $(CURDIR)/$(FLOW_WORK)/results/asap7/tlp_order/base
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
 	OPENROAD_EXE=/usr/local/bin/laypnr \
@@ -64,6 +65,9 @@ place: floorplan
 	LAYOUT_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb LAYOUT_DEF=$(PLACED_DEF) $(LAYPNR) -exit -no_init flow/write_def.tcl
 	$(PYTHON) scripts/make_stack.py --pins-from $(PLACED_DEF) --pin-order $(PIN_ORDER)
 
+# Files that a stage writes wait for that stage, so that a target which reads one runs after it under make -j
+$(FLOW_RESULTS)/3_3_place_gp.odb $(PLACED_DEF) $(PIN_ORDER): place ;
+
 # SLVT share of a stage's database, which fails above the cap
 # The stage's DEF goes beside the flow's results, since the share script reads DEF.
 slvt_share = LAYOUT_ODB=$(FLOW_RESULTS)/$(1).odb LAYOUT_DEF=$(FLOW_WORK)/tlp_order_$(2).def \
@@ -91,6 +95,8 @@ final: eco
 	openroad -python -exit scripts/slvt_share.py --def $(FINAL_LAYOUT_DEF) --config flow/config.mk --stage final
 	openroad -python -exit scripts/layout_picture.py --def $(FINAL_LAYOUT_DEF) --config flow/config.mk \
 		--out $(FINAL_PICTURE) --color-by kind
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc: final ;
 
 $(FINAL_LAYOUT_DEF): $(FLOW_RESULTS)/6_final.odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit -no_init flow/write_def.tcl
