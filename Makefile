@@ -26,7 +26,7 @@ FINAL_DEF = $(FLOW_WORK)/tlp_order_final.def
 FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 LAYOUT_SCRIPT = openroad -python -exit
 
-.PHONY: all ci check-design check-bench-1.25 check-reference check-early check-floorplan check-cases check-layout model \
+.PHONY: all ci check-make check-design check-bench-1.25 check-reference check-early check-floorplan check-cases check-layout model \
 	proofs handshake-mutants bench-on-1.0-fails signoff release release-1.0 release-1.1 release-2.0 release-2.1 clean ir-drain footprint \
 	footprint-check
 
@@ -58,11 +58,19 @@ check-floorplan: $(PLACED_DEF)
 check-cases: platform
 	$(PYTHON) tests/expect_failures.py
 
+# Every file that a rule needs has a rule or is committed, and the README's make commands run through make -n -j3
+# from an empty build folder
+MAKE_GOALS = ci final signoff release proofs check-bench-1.25 check-views ir-drain footprint-check rtl-equivalence \
+	endpoints eco-q-rtl runs/spare_map.png model
+
+check-make:
+	$(PYTHON) scripts/check_make_graph.py --dry-run $(MAKE_GOALS)
+
 # Continuous integration, the README's test command
-ci: check-cases check-design check-bench-1.25 check-reference place equivalence equivalence-bad mutant-equivalence \
-	mutant-equivalence-bad check-early check-floorplan
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(DFT_DIR)/scan_netlist.v
-	$(MAKE) --no-print-directory reset-sim
+ci: check-make check-cases check-design check-bench-1.25 check-reference place equivalence equivalence-bad mutant-equivalence \
+	mutant-equivalence-bad check-early check-floorplan $(DFT_DIR)/scan_netlist.v $(SYNTH_NETLIST) $(CELL_MODELS)
+	$(call scan_sim,$(DFT_DIR)/scan_netlist.v)
+	$(call reset_sim,$(SYNTH_NETLIST))
 
 $(DFT_DIR)/scan_netlist.v: $(PLACED_DEF)
 	mkdir -p $(dir $@)
@@ -75,23 +83,27 @@ model:
 	$(MAKE) --no-print-directory -f model/model.mk
 
 # Own checks on the routed layout
-check-layout: $(FINAL_DEF)
+check-layout: platform $(FINAL_DEF) $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(CELL_MODELS)
 	$(LAYOUT_SCRIPT) scripts/check_floorplan.py --stage detailed --def $(FINAL_DEF) --config flow/config.mk \
 		--signoff signoff/tlp_order.sources.toml --pending tb/pending
 	$(LAYOUT_SCRIPT) scripts/m7_strap_share.py --def $(FINAL_DEF) --config flow/config.mk
 	$(LAYOUT_SCRIPT) scripts/slvt_share.py --def $(FINAL_DEF) --config flow/config.mk
 	$(LAYOUT_SCRIPT) scripts/spare_cells.py --def $(FINAL_DEF) --config flow/config.mk --budget
 	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(FINAL_GDS) --layer-map $(PLATFORM_COPY)/KLayout/asap7.lyt
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(call scan_sim,$(FLOW_RESULTS)/6_final.v)
+	$(call reset_sim,$(FLOW_RESULTS)/6_final.v)
 
 # Static drop on the bench's posted-drain window, reported beside sign-off's figure of the steady window
 IR_DRAIN = $(BUILD)/ir_drain
 
-ir-drain: platform $(FINAL_DEF) scripts/power_window.py
+define ir_drain
 	$(PYTHON) scripts/power_window.py --config $(CONFIG) --from-ns posted_drain_start_ns --to-ns posted_drain_end_ns \
 		--out $(IR_DRAIN)
 	signoff run $(IR_DRAIN)/$(notdir $(CONFIG)) --only power,ir --out $(BUILD)/signoff_ir_drain
+endef
+
+ir-drain: platform $(FINAL_DEF) scripts/power_window.py
+	$(ir_drain)
 
 # Footprint of release 1.1, the start of sign-off's frozen check
 # make footprint writes the extract from release 1.1's final DEF rebuilt by make release-1.1, and make
@@ -153,9 +165,11 @@ proofs: handshake-proof handshake-proof-bad handshake-mutant-proofs handshake-mu
 SIGNOFF_ARGS ?=
 
 # The posted-drain window's drop runs after the whole run, since two sign-off runs side by side pass the memory.
-signoff: final check-layout proofs check-views check-bench-1.25
+# The prerequisites wait for the layout stages whose files they read, so that make -j3 signoff can start from a
+# clean checkout.
+signoff: final check-layout proofs check-views check-bench-1.25 scripts/power_window.py
 	signoff run $(CONFIG) --out $(BUILD)/signoff/tlp_order $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory ir-drain
+	$(ir_drain)
 
 # Release bars on the build that make signoff judged, with nothing pending
 release:

@@ -41,6 +41,11 @@ def floorplan_pending(def_name, pending):
             "--pending", f"tests/cases/floorplan_pending_{pending}.txt"]
 
 
+def make_graph(name, goal):
+    return ["python3", "scripts/check_make_graph.py", "--makefile", f"tests/cases/make_graph_{name}.mk",
+            "--dry-run", goal]
+
+
 def spare_cells(name):
     return ["openroad", "-python", "-exit", "scripts/spare_cells.py", "--def", f"tests/cases/spare_cells_{name}.def",
             "--config", "flow/config.mk"]
@@ -124,6 +129,14 @@ CASES = [
                           "RESET_NETLIST=tests/cases/reset_unknown.sv",
                           f"RESET_LOG={CASES_LOG}/reset_unknown.log"],
      2, "RESET FAIL"),
+    ("stage file without a rule", make_graph("no_rule", "check-placed"),
+     1, "make_graph: FAIL build/make_graph_case/placed.def, needed by check-placed: no rule writes it"),
+    ("stage file with its rule", make_graph("stage_rule", "check-placed"), 0, "make_graph: PASS"),
+    ("dry run that stops", make_graph("dry_stop", "signoff"),
+     1, "make_graph: FAIL make -n -j3 signoff from an empty build folder stops"),
+    ("make database line that is not a rule", ["python3", "scripts/check_make_graph.py", "--database",
+                                               "tests/cases/make_graph_unread.txt"],
+     1, "is not a rule: this line is not a rule"),
     ("spare clusters that pass", spare_cells("good") + ["--list", f"{CASES_LOG}/spare_cells_good.tsv"],
      0, "spare_cells: PASS"),
     ("spare clusters taken out", spare_cells("sparse"),
