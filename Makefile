@@ -20,6 +20,7 @@ include tools/eco.mk
 include tools/eco_timing.mk
 include tools/equivalence.mk
 include tools/formal.mk
+include tools/directed.mk
 
 CONFIG = signoff/tlp_order.toml
 FINAL_DEF = $(FLOW_WORK)/tlp_order_final.def
@@ -61,13 +62,13 @@ check-cases: platform
 # Every file that a rule needs has a rule or is committed, and the README's make commands run through make -n -j3
 # from an empty build folder
 MAKE_GOALS = ci final signoff release proofs check-bench-1.25 check-views ir-drain footprint-check rtl-equivalence \
-	endpoints eco-q-rtl runs/spare_map.png model
+	endpoints eco-q-rtl directed directed-bad runs/spare_map.png model
 
 check-make:
 	$(PYTHON) scripts/check_make_graph.py --dry-run $(MAKE_GOALS)
 
 # Continuous integration, the README's test command
-ci: check-make check-cases check-design check-bench-1.25 check-reference place equivalence equivalence-bad mutant-equivalence \
+ci: check-make check-cases check-design check-bench-1.25 check-reference directed directed-bad place equivalence equivalence-bad mutant-equivalence \
 	mutant-equivalence-bad check-early check-floorplan $(DFT_DIR)/scan_netlist.v $(SYNTH_NETLIST) $(CELL_MODELS)
 	$(call scan_sim,$(DFT_DIR)/scan_netlist.v)
 	$(call reset_sim,$(SYNTH_NETLIST))

@@ -1624,6 +1624,9 @@ Each script below was seen to fail once on a bad input kept in tests/cases.
    * - SLVT share
      - the SLVT share of the instances against its limit (see Scan and clock gating), at every stage
        of the flow. Release 2.0's routed block has 3.7% (Run 32).
+   * - makefile graph
+     - every file that a rule needs has a rule or is committed, and the README's make commands run
+       through ``make -n -j3`` from an empty build folder. It passes.
 
 Figures at RTL freeze
 ---------------------
@@ -1743,3 +1746,32 @@ release 1.0's mutant 101 above. ``make mutant-equivalence`` proves it equal with
 enable of its flops, and ``make counter-gate-proof`` proves every count output equal again with the gate's
 latch modelled, one counter a task, and fails as it must on a copy that loses counter 31's events
 (``make counter-gate-proof-bad``).
+
+Re-issue priority
+~~~~~~~~~~~~~~~~~
+
+The testbench passes all 12 of its runs at clk_core 1.111 ns with the re-issue priority held at group 0, so
+it does not see the order in which the rotation of section Arbitration takes two groups that can be chosen in
+one cycle. ``tests/directed/reissue_rotation_tb.sv`` makes that tie at the ports. It parks a record in group 2, then sends a posted write of VC0 at beat edge e whose pool has a header
+credit and no data credit, and pays pool 0 at edge e + s and pool 3 at edge e + s + 1. The write parks in
+cycle e + 2 and is written at the end of e + 3, so with s = 2 both records can first be chosen in cycle
+e + 4. With s of 0 or 1 the write is granted without parking, and with s of 3 or 4 it is chosen a cycle
+before the record of group 2. Before each case a record of one group is re-issued alone, which sets the
+group chosen last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group chosen last
+     - Order at s = 2
+   * - 0 or 1
+     - group 2 first, then group 0
+   * - 2 or 3
+     - group 0 first, then group 2
+
+For every s and each of the four groups the test checks the order, the park and re-issue counters of
+every group, and that STATUS and ERROR read 0 at the end. ``make directed`` runs it in both simulators and
+must pass. ``make directed-bad`` runs it on a copy with ``tests/cases/arbiter_reissue_mask_idle.patch``,
+whose arbiter moves the re-issue priority only in cycles without a selection and so keeps group 0 first,
+and must fail. CI runs both.

@@ -1,4 +1,4 @@
-// Directed bench parts for the qualification changes
+// Directed bench parts for the qualification changes and the directed tests
 
   import tlp_order_tb_pkg::*;
 
