@@ -41,3 +41,4 @@ run,commit,stage reached,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,note
 39_metal_eco_second_round,6dba253 a0a2c4a,signoff eco,-0.1007,-43.883,0.0151,,,,metal-only ECO second round on the release 2.1 layout: Q2 (21 spares incl 5 buffers; 55 nets; signature plan) sign-off equiv frozen (rerouted 55 = stage) lvs electrical slack drc clocks pass; routing fails on 1 corner spacing; masks V1-M4 only; Q1 (kept-signal plan: 7 proved functions; 16 spares; 44 nets) equiv frozen (rerouted 44) electrical clocks pass; setup -100.7 ps at SS (1012 endpoints); routing drc lvs (3 shorts) fail; masks V1-M4 only; directed tests pass on both ECO netlists; WNS and TNS are Q1's at SS
 40_metal_eco_third_round,9c48d60 47d3728,signoff eco,-0.0883,-32.020,0.0151,,,,"metal-only ECO third round on the release 2.1 layout: router violations against blocked boxes or the own net set aside, places on pins at markers kept off; Q2 (21 spares; 55 nets; 821 um) sign-off equiv frozen (rerouted 55 = stage) lvs electrical slack (+31.8 ps SS, +15.1 ps FF hold) routing drc clocks all pass; masks V1-M4; Q1 (16 spares; 44 nets; 488 um) equiv frozen (rerouted 44) electrical drc clocks pass; setup -88.3 ps at SS (876 endpoints), routing and lvs (2 shorts) fail, listed in tb/pending; directed tests pass on both ECO netlists; WNS and TNS are Q1's at SS"
 41_corrections_layout,757e67b cf7f7cc,signoff,0.0293,0.000,0.0151,,0,10793,"release 2.1 corrected in one new layout: ing_ready from its region reset; queue room judged for each pop count (stream of two a cycle from 2 to 12 entries grants two a cycle); scan_en timed from clk_core in shift with the hclk SE pins held; rst_core_n held high in shift; feed pitch judged exactly (43.008 um columns listed); SIGNOFF PASS whole run; utilization 49.2% at global placement listed; drop 1.39% VDD 1.54% VSS; drain 1.89% VDD 1.71% VSS; SLVT 6.5%; 74929 instances"
+42_clean_parallel_signoff,532a57f,signoff,0.0293,0.000,0.0151,,0,10793,"clean clone make -j3 signoff in 87 min exit 0 after the make graph fix (52d4e7f stopped at once: no rule for 6_final.odb); SIGNOFF PASS 31 passed; final DEF md5 ba46ec5b as Run 41; drop 1.39% VDD 1.54% VSS; drain 1.89% VDD 1.71% VSS; no release run"
