@@ -524,7 +524,7 @@ Corrections after release 2.1
 
 These faults were found in release 2.1's behaviour and targets after its release, by working cases through
 the RTL, the constraints and the floorplan check against the requirements. Each fix went into one new layout
-(Run 41).
+(Run 41). C6 and C7 were found later, in the makefiles and the tests, and leave the layout as it is.
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +581,20 @@ the RTL, the constraints and the floorplan check against the requirements. Each 
      - None in the RTL: the rate holds and the requirements bound the latency from an empty queue alone.
        tlp_order Interface, section Grants, states the latency of each path.
      - a queue-level and a port-level probe outside the testbench (Run 41)
+   * - C6, parallel sign-off
+     - ``make -j3 signoff`` from a clean checkout stopped at once: the layout checks and the views read
+       ``6_final.odb`` and other files that only a stage's recipe wrote, with no rule for them.
+     - low
+     - Each such file has a rule that waits for its stage, and the flow's makefile runs with ``-j1``.
+       No design file changes.
+     - ``make check-make`` in CI; ``make -j3 signoff`` on a clean clone (Run 42)
+   * - C7, re-issue priority
+     - No test judged the rotation of the re-issue selection over the groups. An arbiter whose priority
+       stays at group 0 passes every testbench run.
+     - low
+     - A directed test at the ports meets records of two groups in one cycle after each group was chosen
+       last. The RTL does not change.
+     - ``make directed`` and ``make directed-bad`` in CI
 
 Proposals not taken
 -------------------
